@@ -29,6 +29,9 @@ set min_routing_layer M2
 set max_routing_layer M7
 set route_congestion_iterations 10
 set overflow_allowed 100000
+# The detailed router stops after eight iterations: at the top its first iteration alone takes over half an hour, and
+# this pass must end within a working session. Violations left then stop the flow after the routed database is written.
+set route_iterations 8
 
 # SYNTHESIS
 # The banks and the APB slave keep their hierarchy, so that their cells can be held in their regions by name.
