@@ -26,7 +26,7 @@ mae_array_THREADS := 8
 -include flow/mae_array.mk
 
 # STAGES
-STAGES := synth floorplan pdn scan gplace place cts groute route final
+STAGES := synth floorplan pdn scan gplace place cts groute route eco final
 synth_RESULT := 1_synth.v
 floorplan_RESULT := 2_floorplan.odb
 pdn_RESULT := 3_pdn.odb
@@ -36,6 +36,7 @@ place_RESULT := 6_place.odb
 cts_RESULT := 7_cts.odb
 groute_RESULT := 8_groute.odb
 route_RESULT := 9_route.odb
+eco_RESULT := 10_eco.odb
 final_RESULT := final.odb
 
 synth_HOOKS := settings
@@ -46,6 +47,7 @@ gplace_HOOKS := settings regions
 cts_HOOKS := settings
 groute_HOOKS := settings
 route_HOOKS := settings
+eco_HOOKS := settings
 final_HOOKS := settings
 
 # Stages after the tree repair setup at SS and hold at FF in one session.
@@ -162,13 +164,25 @@ build/%/stamps/route: build/%/8_groute.odb flow/scripts/detail_route.tcl $(OPENR
 build/%/9_route.odb: build/%/stamps/route
 	$(call run_stage,route,$(call openroad_run,detail_route))
 
+# ECO
+# One round of edits on the routed database, for a level whose settings name them (eco_edits).
+build/%/stamps/eco: build/%/9_route.odb flow/scripts/eco.tcl $(OPENROAD_COMMON) \
+		constraints/%.func.sdc $$(call hooks,$$*,eco) FORCE
+	$(call stamp,$(call level_threads,$*) $(REPAIR_CORNERS))
+
+build/%/10_eco.odb: build/%/stamps/eco
+	$(call run_stage,eco,CORNERS='$(REPAIR_CORNERS)' $(call openroad_run,eco))
+
 # FINAL DATABASE, NETLIST, DEF AND PARASITICS
-build/%/stamps/final: build/%/9_route.odb flow/scripts/finish.tcl $(OPENROAD_COMMON) \
+# The final stage starts from the ECO's database where the level has one, else from the route.
+final_input = $(if $(shell grep -s '^set eco_edits {[a-z]' flow/$(1)/settings.tcl),10_eco.odb,9_route.odb)
+
+build/%/stamps/final: build/%/$$(call final_input,$$*) flow/scripts/finish.tcl $(OPENROAD_COMMON) \
 		constraints/%.func.sdc $$(call hooks,$$*,final) FORCE
-	$(call stamp,$(call level_threads,$*))
+	$(call stamp,$(call level_threads,$*) $(call final_input,$*))
 
 build/%/final.odb: build/%/stamps/final
-	$(call run_stage,final,$(call openroad_run,finish))
+	$(call run_stage,final,FINAL_INPUT=$(call final_input,$*) $(call openroad_run,finish))
 
 build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 

@@ -203,6 +203,57 @@ scan-shift``, ``make four-state`` and ``make final-figures`` for the tile alone)
 - final figures: SLVT share 0.00% (pass); ``FAIL utilization 58.69% within 54% (-2, +1)``, the cell area
   of 4,830.0 um2 with taps (fill of 3,400.1 um2 left out) giving a 94.58 um core at 54%.
 
+Reading of the misses, and an ECO trial
+---------------------------------------
+
+A flow session on the final database with sign-off's own extracted SPEF files for SS and FF (read by
+``read_spef -corner``) and the functional SDC gave the same worst slacks as sign-off: -42.68 ps setup and
+-40.10 ps hold. From that session:
+
+- All 690 setup misses start at four registers of the merge unit, ``response_thread[2:0]`` and
+  ``response_valid`` (687 of them at ``response_thread[2]``). The path has fourteen cells of about 930 ps,
+  launched at 283 ps of clock through the six delay buffers of the ungated branch and captured behind
+  a thread's clock gate at 225 ps (early arrival). The hold slack at those four registers' D pins is
+  27 to 33 ps at FF.
+- The seven registers over the clock slew and port skew limits are seven of the twenty sinks of the
+  leaf ``clknet_leaf_11_u_completion_port/output_clk``; they are clocked at 359 ps against 296 ps for
+  the other thirteen. The same seven are the capturing registers of all thirteen hold misses
+  (scan links ``cpl_data[68]`` to ``cpl_data[72]`` and so on, and the vector-to-completion paths).
+- The slew misses are at far loads of nets whose routed wire detours: ``dispatch_vector[134]`` spans
+  45 um from its flop to its eight thread loads, and its routed wire is 292.5 um long (155 um on M4,
+  96 um on M3), for 60.5 fF on an SDFHx1 output. The resizer's ``repair_design`` with the same SPEF
+  found 38 slew violations where the report lists 194: it judges each driver, and these nets break the
+  limit only at their far loads.
+
+``flow/scripts/eco.tcl`` is an ECO stage for these: the flow's own extraction of the routed wires (its
+figures equal sign-off's: -42.7 ps, -40.1 ps, 194 slew pins, 4 capacitance pins), a buffer for the
+sinks of a clock net that arrive over 20 ps after its median sink, a buffer at the centre of the loads
+over the slew limit of each net, ``repair_timing`` for setup (margin 5 ps) and hold (margin 6 ps),
+legalisation with every unchanged cell locked, removal of the wires of every changed net, incremental
+global route and detailed route. Its one run on the tile (three threads, beside the top's route), from
+its report::
+
+    routed, extracted        setup_wns_ps -42.7  hold_wns_ps -40.1  slew_pins 194  cap_pins 4
+    clock buffer for 7 sinks of clknet_leaf_11_u_completion_port/output_clk at 65.07 3.18 um
+    electrical: 38 nets split
+    after edits (estimates)  setup_wns_ps -42.7  hold_wns_ps   0.7  slew_pins  56  cap_pins 3
+    after repair (estimates) setup_wns_ps   8.1  hold_wns_ps   6.8  slew_pins  56  cap_pins 3
+    changed cells 122, changed nets 268, wires removed 222
+
+The setup repair resized 85 cells (67 of them to LVT from RVT) and the hold repair added 7 buffers. The
+figures after the edits are estimates: the new nets have no wires yet, and the 56 slew pins are read on
+the old wires. The detailed route of the changed nets then went wrong::
+
+    Completing 20% with 0 violations.       elapsed time = 00:17:59, memory = 12644.79 (MB)
+    Completing 30% with 594163 violations.  elapsed time = 00:20:43, memory = 14311.26 (MB)
+
+against 2,909 at the same point of the tile's first route. The router read 448,658 guides, as many as
+the full route, and was rerouting every net; the database's wires were not kept. The run was stopped
+(its memory beside the top's route came to 43 of 47 GB); no database was written. The cause is not
+known: the session ran ``global_route -start_incremental`` on a database read from disk, whose guides
+(32,950 of 32,953 nets have them) may not be those of the incremental route. Until it is, the tile's
+settings leave the ECO's edits empty and the final stage reads the route's database.
+
 .. image:: mae_tile_route.png
    :width: 400
 

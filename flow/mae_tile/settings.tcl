@@ -28,3 +28,12 @@ set place_density 0.60
 # In the first pass the route reached no violation in its seventh iteration (four were left from the fourth
 # to the sixth, each taking 1 to 25 minutes); it stops after ten, and what it leaves is listed.
 set route_iterations 10
+
+# ECO
+# The first pass's sign-off read seven completion-port flops clocked 63 ps after the rest of their clock net (200 ps
+# of clock slew), slew over the limit at the far loads of nets whose routed wires detour, and setup misses from the
+# merge stage's thread select. The ECO stage's edits for them (clock electrical setup hold) were tried once on the
+# routed database (runs, Tile first pass, ECO trial): the edits met setup and hold on estimates, and the detailed
+# route of the changed nets went wrong (594,163 violations at 30% of its first iteration). Until that is
+# understood, the tile goes from the route to the final stage without edits.
+set eco_edits {}

@@ -1,5 +1,6 @@
 set stage final
-set input 9_route.odb
+# The route's database, or the ECO's where the level has one (FINAL_INPUT, set by the Makefile).
+set input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "9_route.odb"}]
 set ::clock_tree_built 1
 source flow/scripts/load.tcl
 

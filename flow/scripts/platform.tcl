@@ -95,6 +95,15 @@ set clock_min_layer M4
 set overflow_allowed 0
 set groute_repairs {setup hold}
 set route_iterations 64
+# ECO on the routed database (eco.tcl): the edits a level asks for, from clock electrical setup hold. A level
+# without edits goes from the route to the final stage.
+set eco_edits {}
+set eco_clock_spread 20
+set eco_clock_buffer BUFx4_ASAP7_75t_L
+set eco_signal_buffer BUFx4_ASAP7_75t_R
+set eco_setup_margin 5
+# The ECO's hold margin covers the 4 to 6 ps by which flat timing reads hold inside a block worse than the block alone.
+set eco_hold_margin 6
 # Each threshold voltage needs fillers of its own implant (DPL-0050 otherwise).
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 if {[file exists flow/$level/settings.tcl]} {
