@@ -251,8 +251,13 @@ against 2,909 at the same point of the tile's first route. The router read 448,6
 the full route, and was rerouting every net; the database's wires were not kept. The run was stopped
 (its memory beside the top's route came to 43 of 47 GB); no database was written. The cause is not
 known: the session ran ``global_route -start_incremental`` on a database read from disk, whose guides
-(32,950 of 32,953 nets have them) may not be those of the incremental route. Until it is, the tile's
-settings leave the ECO's edits empty and the final stage reads the route's database.
+(32,950 of 32,953 nets have them) may not be those of the incremental route, and the tile's route was
+run without ``-save_guide_updates``. A second trial in a scratch folder made one edit only (the clock
+buffer: one new cell, two changed nets, one wire removed) and went the same way: 10% of the first
+iteration after 4 min 44 s at 7.6 GB, as with 268 changed nets, so the router's work does not follow the
+size of the change. It was stopped at 01:33 when the machine's free memory fell under 4 GB beside the
+top's route. Until the cause is found, the tile's settings leave the ECO's edits empty and the final
+stage reads the route's database.
 
 .. image:: mae_tile_route.png
    :width: 400
