@@ -19,12 +19,15 @@ floorplan  ``floorplan.tcl``             ``2_floorplan.odb``  die and core, rows
 pdn        ``pdn.tcl``                   ``3_pdn.odb``        taps and endcaps, power grid
 scan       ``scan.tcl``                  ``4_scan.odb``       flops replaced by scan flops
 gplace     ``global_place.tcl``          ``5_gplace.odb``     timing-driven global placement, scan
-                                                              chains, port buffers, electrical repair
+                                                              chains, port buffers, tie cells per
+                                                              load, electrical repair
 place      ``detail_place.tcl``          ``6_place.odb``      legalization and setup repair at SS
 cts        ``cts.tcl``                   ``7_cts.odb``        clock tree, setup repair at SS and hold
                                                               repair at FF
 groute     ``global_route.tcl``          ``8_groute.odb``     global route, repair with its parasitics
 route      ``detail_route.tcl``          ``9_route.odb``      detailed route and filler cells
+eco        ``eco.tcl``                   ``10_eco.odb``       edits on the routed database, for a level
+                                                              whose settings name them (none yet)
 final      ``finish.tcl``                ``final.odb``        DEF, netlists, SDC and extracted SPEF
 gds        ``Makefile`` (KLayout)        ``final.gds``        the kit's cell layouts merged into the DEF
 =========  ============================  ===================  ==========================================
@@ -154,8 +157,10 @@ until the chains are stitched by location after global placement.
 Placement
 ---------
 
-Global placement is timing driven at SS. Every switching port then gets a buffer beside its pin, and
-``repair_design`` fixes slew, capacitance and fanout. Gain-based buffering (``-buffer_gain``) was
+Global placement is timing driven at SS. Every switching port then gets a buffer beside its pin, each
+load of a constant gets a tie cell of its own beside it (``repair_tie_fanout``: synthesis maps all
+constants to one cell of each kind, and at the top one TIELOx1 drove 512 bank inputs in the first pass),
+and ``repair_design`` fixes slew, capacitance and fanout. Gain-based buffering (``-buffer_gain``) was
 tried and left out: it buffered 10,500 nets, added 3,500 buffers and lost 160 ps. The place stage legalizes, optimizes cell mirroring, repairs setup at SS and legalizes
 again. Clocks are ideal until the tree is built, and hold is repaired after it.
 

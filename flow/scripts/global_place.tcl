@@ -29,6 +29,17 @@ foreach line $sdc_case_lines {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
+# TIE CELLS
+# Synthesis maps each constant to one tie cell of each kind (hilomap -singleton). Each load gets a tie cell of its
+# own beside it, so that no tie net spans the die: at the top one TIELOx1 drove 512 bank inputs (12 ns of slew).
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie tie_cell tie_port
+  set tie_masters [get_lib_cells -quiet */$tie_cell]
+  if {[llength $tie_masters] > 0 && [llength [get_cells -quiet -hierarchical -filter "ref_name == $tie_cell"]] > 0} {
+    repair_tie_fanout -separation 2 [get_name [get_property [lindex $tie_masters 0] library]]/$tie_cell/$tie_port
+  }
+}
+
 # ELECTRICAL REPAIR
 repair_design
 foreach line $sdc_case_lines {
