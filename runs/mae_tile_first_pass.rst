@@ -259,6 +259,21 @@ size of the change. It was stopped at 01:33 when the machine's free memory fell 
 top's route. Until the cause is found, the tile's settings leave the ECO's edits empty and the final
 stage reads the route's database.
 
+Hold margin
+-----------
+
+The tree stage of the tile was run again in a scratch checkout from the same placed database (three
+threads, 65 minutes) with the hold repair's margin at 6 ps instead of 15 ps; 6 ps covers the 4 to 6 ps
+by which flat timing reads hold inside a block worse than the block alone. From its log and report::
+
+    [INFO RSZ-0046] Found 2750 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3243 hold buffers.          (5,968 at 15 ps, 4,301 endpoints)
+    cell_area_um2    4578.4     utilization_pct  56.05   (58.46% after the first pass's tree)
+    wns_ps           6.3        hold_wns_ps      3.8     (placement parasitics, SS and FF)
+
+Commit 218d067's successor sets the flow's hold margin to 6 ps for both levels; what routing then adds
+is for the ECO stage. The routed effect is not measured yet.
+
 .. image:: mae_tile_route.png
    :width: 400
 

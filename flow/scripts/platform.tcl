@@ -89,7 +89,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
-set hold_margin 15
+# Hold repair margin. At 15 ps nearly every scan link of the tile took a buffer (5,968); at 6 ps, which covers the
+# 4 to 6 ps by which flat timing reads hold inside a block worse than the block alone, the tile's tree stage
+# inserted 3,243 (runs, Tile first pass, hold margin). Misses that routing adds are for the ECO stage.
+set hold_margin 6
 set route_adjustments {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set clock_min_layer M4
 set overflow_allowed 0
