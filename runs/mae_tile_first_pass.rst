@@ -271,7 +271,7 @@ by which flat timing reads hold inside a block worse than the block alone. From 
     cell_area_um2    4578.4     utilization_pct  56.05   (58.46% after the first pass's tree)
     wns_ps           6.3        hold_wns_ps      3.8     (placement parasitics, SS and FF)
 
-Commit 218d067's successor sets the flow's hold margin to 6 ps for both levels; what routing then adds
+Commit f349844 sets the flow's hold margin to 6 ps for both levels; what routing then adds
 is for the ECO stage. The routed effect is not measured yet.
 
 .. image:: mae_tile_route.png
