@@ -119,3 +119,25 @@ and DRC are judged only once the tree and the routes exist.
      - 0 (router); sign-off DRC pass
      - 4,796
      - *Tile first pass*, section Sign-off
+   * - tile ECO trial
+     - ``mae_tile``
+     - 2f16e9b (ECO stage), on the tile's routed database
+     - edits and legalisation; the reroute of changed nets stopped
+     - -42.7 extracted; +8.1 estimated after the edits
+     - not read
+     - -40.1 ps extracted; +6.8 ps estimated after the edits
+     - --
+     - 594,163 at 30% of the first iteration (stopped)
+     - not read
+     - *Tile first pass*, section Reading of the misses, and an ECO trial
+   * - tile tree, hold margin 6 ps
+     - ``mae_tile``
+     - f349844 settings, on the first pass's placed database
+     - clock tree (scratch checkout)
+     - +6.3
+     - 0
+     - +3.8 ps (placement parasitics)
+     - --
+     - --
+     - 4,578 (3,243 hold buffers)
+     - *Tile first pass*, section Hold margin
