@@ -141,3 +141,14 @@ and DRC are judged only once the tree and the routes exist.
      - --
      - 4,578 (3,243 hold buffers)
      - *Tile first pass*, section Hold margin
+   * - tile global route, hold margin 6 ps
+     - ``mae_tile``
+     - f349844 settings, on the tree above
+     - global route (scratch checkout)
+     - -9.9
+     - -148.4
+     - +0.1 ps at FF
+     - 0 gcells
+     - not routed
+     - 4,591
+     - *Tile first pass*, section Hold margin

@@ -272,7 +272,17 @@ by which flat timing reads hold inside a block worse than the block alone. From 
     wns_ps           6.3        hold_wns_ps      3.8     (placement parasitics, SS and FF)
 
 Commit f349844 sets the flow's hold margin to 6 ps for both levels; what routing then adds
-is for the ECO stage. The routed effect is not measured yet.
+is for the ECO stage. The same scratch checkout then ran the global route stage on that tree (three
+threads, 16 minutes)::
+
+    overflowing gcells 0                        (102 in the first pass)
+    M2 67.06%  M3 63.80%  M4 57.36%  M5 39.55%  M6 25.92% of derated tracks
+    [INFO RSZ-0046] Found 164 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 164 hold buffers.
+    utilization_pct  56.20    wns_ps -9.9    tns_ps -148.4    hold_wns_ps 0.1   (global-route parasitics)
+
+against -49.6 ps of setup at the first pass's global route. The detailed route of this database was
+not run.
 
 .. image:: mae_tile_route.png
    :width: 400
