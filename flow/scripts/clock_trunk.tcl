@@ -11,8 +11,10 @@ proc trunk_dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# A Verilog scope cannot hold a net and an instance of one name, so the trunk's nets are named apart from its
+# buffers.
 proc trunk_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_clk]
   $net setSigType CLOCK
   return $net
 }

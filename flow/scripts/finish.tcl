@@ -5,6 +5,24 @@ set ::clock_tree_built 1
 source flow/scripts/load.tcl
 
 # HAND-OFF VIEWS
+# NAMES
+# A Verilog scope cannot hold a net and an instance of one name. The top's first routed database had nine
+# (its clock trunk's nets and buffers, fixed in clock_trunk.tcl since), and no simulator would read its netlist.
+# Such a net takes the suffix _net; the layout is unchanged.
+set block [ord::get_db_block]
+set renamed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL"} {
+      error "net $name shares its name with an instance, and ${name}_net exists"
+    }
+    $net rename ${name}_net
+    lappend renamed $name
+  }
+}
+puts "nets renamed apart from instances: [llength $renamed] $renamed"
+
 # The router's patches are dropped by extraction, so the database and DEF are written first.
 write_db $build_dir/final.odb.tmp
 write_def $build_dir/final.def
