@@ -194,12 +194,34 @@ Detailed route
 The top's detailed route started at five threads beside the tile's: pin access took 16 minutes, and its
 first iteration stood at 20% with 4,699 violations after 15 minutes, holding 19.8 GB. It was stopped
 there, so that the tile's route (15 GB) would not run short of memory, and because it could not have
-ended in this session.
+ended in that session.
+
+It was run again alone, from the same global route (8_groute.odb, scripts of commit 517c57e), at twelve
+threads with the route capped at eight iterations (commit a8f944e): ``detail_route.tcl`` by hand, since
+the stage stamps of the earlier hand runs do not match. From its log::
+
+    pin access                                  4 min 43 s
+    iteration 0     25,259 violations    1 h 11 min
+    iteration 1      4,206 violations    1 h 16 min
+    iteration 2      3,392 violations       41 min
+    iteration 3         90 violations       28 min
+    iteration 4          9 violations       20 min   (guides tiles)
+    iteration 5          9 violations        8 s
+    iteration 6          1 violation        (stubborn tiles)
+    iteration 7          1 violation
+    [INFO DRT-0267] cpu time = 40:11:10, elapsed time = 04:24:48, memory = 26085.95 (MB), peak = 32803.10 (MB)
+    violation type: Metal Spacing
+        srcs: net:VSS net:net27304
+        bbox = (42.6960, 345.5690) - (42.7140, 345.5830) on Layer M3
+
+The wall time with filling was 4 h 35 min and the peak resident memory 33.6 GB. The one spacing
+violation, between a signal wire and a VSS shape on M3 in the west column, is left for a repair of the
+routed database. The route stage then stops on it by design (``detailed route leaves 1 violations``),
+after writing ``9_route.odb``; the final stage was run from that database by hand.
 
 .. image:: mae_array_groute.png
    :width: 400
 
-Not run: the rest of detailed route, GDS, ``signoff run`` of the top, flat timing and the per-placement IR map.
 
 .. image:: mae_array_cts.png
    :width: 400

@@ -68,3 +68,9 @@ reason = "outside reset pins, each released through its domain's reset synchroni
 # written by the grid script.
 [power]
 workload = "test=virus"
+
+# Registers are 32-bit words. The APB slave decodes apb_paddr[15:2] and ignores the byte offset (Interface, Top ports).
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr is a byte address of 32-bit registers, and its bits 1:0 are ignored by the interface's definition"
