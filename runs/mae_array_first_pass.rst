@@ -219,6 +219,32 @@ violation, between a signal wire and a VSS shape on M3 in the west column, is le
 routed database. The route stage then stops on it by design (``detailed route leaves 1 violations``),
 after writing ``9_route.odb``; the final stage was run from that database by hand.
 
+Final stage and GDS
+-------------------
+
+The final stage (twelve threads, 3 min 20 s) wrote the database, DEF, netlists and extracted SPEF,
+and KLayout merged the GDS with the tile's in 70 seconds. The first netlist written declared nine names
+twice: the clock trunk's buffers and their output nets had the same names, which Verilog does not
+allow, and the scan shift simulation stopped at compilation::
+
+    build/mae_array/final.v:132779: error: 'clk_trunk_root' has already been declared in this scope.
+
+A first ``signoff run`` on that netlist was stopped after two minutes. Commit a1de6ea names the trunk's
+nets apart from its buffers and has the final stage rename any net that shares an instance's name
+(nine renamed here, layout unchanged); the final stage and the GDS were run again from the same
+routed database.
+
+The final stage's own report at SS reads +104.8 ps of setup and -91.2 ps of hold, as the tile's read
++200.4 ps against sign-off's -42.7 ps: that report does not agree with sign-off, and its figures are
+not used. Why it differs was not read.
+
+The project's own checks on the top's final data (by hand, the commands of the Makefile targets):
+
+- scan shift: ``SCAN SHIFT PASS: mae_array, 17 chains`` (3,468 cycles in 591 s, compiled in 36 s).
+- four-state: ``FOUR STATE PASS: mae_array build/mae_array/final.v`` (with the tile's final netlist).
+- final figures: ``FINAL FIGURES PASS``: SLVT share 0.00%, utilization 52.52% (target 52%), widest
+  plain channel 3.888 um between ``u_tile_0`` and ``u_tile_1`` (limit 12 um).
+
 .. image:: mae_array_groute.png
    :width: 400
 
