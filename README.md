@@ -9,10 +9,9 @@ register file. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with Yosys an
 
 <img src="runs/mae_array_cts.png" width="360" alt="top level after its first clock tree: tiles north and south, bank pairs and their logic columns on the spine">
 
-The design is **not signed off**. The tile has been routed to GDS and through its first whole
-`signoff run` (21 checks pass in the recorded run; slack, clocks, electrical and rtl are
-open). The top has been through its clock tree and global route; its detailed route, GDS and sign-off
-have not run (see Status).
+The design is **not signed off**. Both levels have been routed to GDS. The tile has been through its
+first whole `signoff run` (21 checks pass in the recorded run; slack, clocks, electrical and rtl are
+open), and the top's detailed route ended with one spacing violation (see Status).
 
 ## Targets and results
 
@@ -33,12 +32,16 @@ have not run (see Status).
 | coverage of lines and branches | 90% | tile 100% and 100%, top 100% and 99.5% | CI run on 320d2ff |
 | tile cells | about 26,000 | 25,621 (synthesis, scan flops counted) | *Threads per engine*, 00085cb |
 | top cells | 38,000 planned (sign-off size limit 57,000) | 40,515 (synthesis) | *Top first pass*, cebe93d |
-| tile utilization | 54% square | 58.69% routed, with 5,968 hold buffers (92.88 um die): final-figures check fails | *Tile first pass*, final figures |
+| tile utilization | 54% square | 58.69% routed, with 5,968 hold buffers (92.88 um die): final-figures check fails; 56.20% at global route with a 6 ps hold margin (3,243 hold buffers, no overflow) | *Tile first pass*, final figures and Hold margin |
 | top utilization | 52% square | 51.78% placed, 52.52% at global route | *Top first pass*, 517c57e |
 | SLVT share | at most 25% of cells | 0% at both levels | stage reports |
 | IR drop, top, SRAM power alone | part of 2.0% at virus power | 0.49% (VSS), 0.62% at 1.25 times | *Floorplan*, early IR run |
-| IR drop, virus power, every placement | 3% at 1.25 times | not run yet: needs the top's sign-off run | |
-| setup and hold, top, sign-off; DRC and LVS of the top | no negative slack; kit rules | not run yet | |
+| detailed route, top | no violation | 1 (M3 spacing to VSS) after eight iterations (4 h 35 min at twelve threads) | *Top first pass*, a8f944e |
+| top utilization, routed | 52% square | 52.52% (final-figures check passes) | *Top first pass*, final figures |
+| plain channel width | at most 12 um | 3.888 um (top, routed) | *Top first pass*, final figures |
+| scan shift, four-state after reset | every chain flushes; no unknown control output | pass at both levels on the final netlists (4 and 17 chains) | *Tile first pass*, *Top first pass* |
+| IR drop, virus power, every placement | 3% at 1.25 times | not run yet: needs the top's sign-off IR results | |
+| setup and hold, top, sign-off; DRC and LVS of the top | no negative slack; kit rules | not read yet (see Status) | |
 
 ## Status
 
@@ -53,24 +56,26 @@ per-placement IR map.
 
 Open, with the reason in `signoff/pending` and the run records:
 
-- The tile's first whole `signoff run` leaves setup (-42.7 ps at SS), hold (-40.1 ps at FF), clock slew
-  and port skew on seven completion-port registers, 194 slew misses, four capacitance misses and the rtl
-  check's output comparison open (*Tile first pass*, section Sign-off).
-- The top's detailed route, GDS and `signoff run`: its first routing iteration (19.8 GB at 20% after 15
-  minutes at five threads) was stopped so as not to starve the tile's route, and could not have ended
-  in this session. Flat timing and the per-placement IR map need the top's final data.
-- The top's clock tree: the tiles' trunk (hand-placed H-tree, balanced in two loops) puts the tile pins
-  within 2 ps of each other, but the register tree from the stock builder spans 523 to 685 ps, so the
-  flat insertion (600 ps) and skew (100 ps) are missed; 15,259 hold buffers, mostly on scan links between
-  clock-gate branches, left -22.7 ps of hold (*Top first pass*).
-- Setup at the top read -161.5 ps after its second global route, against +0.015 ps at the end of the
-  repair on the first route's parasitics (*Top first pass*); the tile read -49.6 ps the same way.
-- The tile's utilization with its hold buffers (58.69%) lies above the 54% target; its outline at 54%
-  follows under RTL freeze.
-- A tie cell drives 512 inputs of banks 0 and 7 (the first bank's constant read-chain input): the flow
-  runs no tie fanout repair yet.
-- The project's own checks: scan shift, four-state and final figures ran on the tile's final data (the
-  utilization check fails at 58.69%); at the top they wait for its final data.
+- The tile's first whole `signoff run` leaves setup (-42.7 ps at SS, all from four merge-unit
+  registers), hold (-40.1 ps at FF), clock slew and port skew (seven completion-port flops far from their
+  leaf buffer), 194 slew misses (nets whose routed wires detour) and four capacitance misses open, and the
+  rtl check reads every output as different while equiv and gatesim pass (*Tile first pass*).
+- The ECO stage (`flow/scripts/eco.tcl`) takes those misses on the routed database. Its edits met
+  setup and hold on estimates, but the detailed route of the changed nets rerouted the whole tile and
+  was stopped, so no level uses it yet (*Tile first pass*, ECO trial).
+- The top's routed database has one M3 spacing violation to VSS. Its `signoff run` had started when
+  this status was written (see the record for how far it got). In it, gate-level simulation fails at
+  the first clock edge from random starts: the tile RTL's `response_requested` assertion is enabled
+  before the tile's reset register has been cleared.
+- The top's clock tree: the tiles' trunk puts the tile pins within 2 ps of each other, but the register
+  tree spans 523 to 685 ps, so the flat insertion (600 ps) and skew (100 ps) are missed; 15,259 hold
+  buffers at a 15 ps margin (*Top first pass*). The flow's hold margin is now 6 ps (commit f349844).
+- The tile's utilization with its hold buffers (58.69%) lies above the 54% target. With the 6 ps margin
+  its global route reached 56.20% with no overflow and -9.9 ps of setup; the routed pass is next.
+- Each load of a constant now gets its own tie cell after global placement (commit 218d067). The top's
+  routed database predates it, and one TIELOx1 there drives 512 bank inputs.
+- Flat timing and the per-placement IR map: flat timing was started on the final data (see *Top first
+  pass*); the IR map needs the top's sign-off IR results.
 
 ## RTL freeze
 
