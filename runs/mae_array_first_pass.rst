@@ -245,6 +245,38 @@ The project's own checks on the top's final data (by hand, the commands of the M
 - final figures: ``FINAL FIGURES PASS``: SLVT share 0.00%, utilization 52.52% (target 52%), widest
   plain channel 3.888 um between ``u_tile_0`` and ``u_tile_1`` (limit 12 um).
 
+Flat timing
+-----------
+
+``make flat-timing-func.slow`` and ``flat-timing-func.fast`` (one sta session each, both levels' final
+netlists and SPEF, each tile copy with its own, about 12 minutes a session) on the routed data::
+
+    func, SS   FAIL  setup WNS -143.4 ps, TNS -77016.9 ps
+               FAIL  hold WNS -13.9 ps, TNS -436.9 ps
+               FAIL  clk insertion 732.6 ps over 51388 sinks, limit 600 ps
+               FAIL  clk skew 235.7 ps (496.9 to 732.6 ps), limit 100 ps
+    func, FF   pass  setup WNS 265.1 ps
+               FAIL  hold WNS -40.1 ps, TNS -5902.0 ps
+
+The worst setup path is the one the global route reported: ``bank_fresh[41]`` to bank 5's
+``lookup_tag``, whose repair buffer drives 46 fF of wire (278 ps on the next buffer). The worst hold
+paths at FF are the tile's own (``cpl_data[68]`` to ``cpl_data[72]``, the late completion-port leaf of
+the tile record), in each copy. Worst slack at each tile's ports at SS, from the same session::
+
+    tile      setup ps   hold ps
+    u_tile_0   -60.5     -13.9
+    u_tile_1   -47.8      -7.5
+    u_tile_2   -46.3      -7.5
+    u_tile_3   -95.6      -7.5
+    u_tile_4   -42.7      -7.5
+    u_tile_5   -42.5      -7.5
+    u_tile_6  -110.9      -7.5
+    u_tile_7  -141.8      -7.5
+
+The insertion of 732.6 ps exceeds the 497 to 685 ps that the tree stage measured with placement
+parasitics. The shift-mode sessions were started after these two; see the run table for whether they
+ended within this pass.
+
 .. image:: mae_array_groute.png
    :width: 400
 
