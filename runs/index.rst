@@ -152,3 +152,14 @@ and DRC are judged only once the tree and the routes exist.
      - not routed
      - 4,591
      - *Tile first pass*, section Hold margin
+   * - top detailed route and final data
+     - ``mae_array``
+     - a8f944e (route), a1de6ea (final stage)
+     - detailed route, final stage, GDS; own checks; ``signoff run`` started
+     - -143.4 (flat timing, SS)
+     - -77,017
+     - -40.1 ps at FF (flat timing)
+     - 11 gcells at global route
+     - 1 (M3 spacing to VSS)
+     - 9,102 and 94,470 of macros
+     - *Top first pass*, sections Detailed route, Final stage and GDS, Flat timing
