@@ -277,6 +277,9 @@ The insertion of 732.6 ps exceeds the 497 to 685 ps that the tree stage measured
 parasitics. The shift-mode sessions were started after these two; see the run table for whether they
 ended within this pass.
 
+.. image:: mae_array_route.png
+   :width: 400
+
 .. image:: mae_array_groute.png
    :width: 400
 

@@ -7,7 +7,7 @@ It holds eight hardened tiles (`mae_tile`, two engines of four threads each), ei
 behind registered request and response bands, a reorder buffer of two 64x256 SRAMs and an APB
 register file. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with Yosys and OpenROAD.
 
-<img src="runs/mae_array_cts.png" width="360" alt="top level after its first clock tree: tiles north and south, bank pairs and their logic columns on the spine">
+<img src="runs/mae_array_route.png" width="360" alt="routed top level: tiles north and south, bank pairs and their logic columns on the spine, reorder buffer SRAMs east">
 
 The design is **not signed off**. Both levels have been routed to GDS. The tile has been through its
 first whole `signoff run` (21 checks pass in the recorded run; slack, clocks, electrical and rtl are
