@@ -257,6 +257,8 @@ netlists and SPEF, each tile copy with its own, about 12 minutes a session) on t
                FAIL  clk skew 235.7 ps (496.9 to 732.6 ps), limit 100 ps
     func, FF   pass  setup WNS 265.1 ps
                FAIL  hold WNS -40.1 ps, TNS -5902.0 ps
+               pass  clk insertion 502.1 ps over 51388 sinks, limit 600 ps
+               FAIL  clk skew 191.0 ps (311.1 to 502.1 ps), limit 100 ps
 
 The worst setup path is the one the global route reported: ``bank_fresh[41]`` to bank 5's
 ``lookup_tag``, whose repair buffer drives 46 fF of wire (278 ps on the next buffer). The worst hold
