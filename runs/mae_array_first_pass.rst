@@ -279,6 +279,32 @@ The insertion of 732.6 ps exceeds the 497 to 685 ps that the tree stage measured
 parasitics. The shift-mode sessions were started after these two; see the run table for whether they
 ended within this pass.
 
+Sign-off run
+------------
+
+``signoff run signoff/mae_array.toml -j 12 --record`` started at 04:22 on the final database, GDS and
+synthesized netlist (commit a1de6ea) and was still in its DRC windows when this pass was recorded, 55
+minutes later; it had no verdict. The items it had written by then:
+
+- pass: lock, design, size, bench, coverage, mutants (the four mutants that survived before are now
+  caught).
+- equiv, placement, grid: every item passes; each failed only on its stale pending row, since removed.
+  antenna: the kit has no antenna rules; its stale row is removed too.
+- structure: open only on two unread inputs, ``apb_paddr[0]`` and ``apb_paddr[1]``. The interface
+  defines ``apb_paddr`` as a byte address of 32-bit registers with bits 1:0 ignored, and they are now
+  listed under ``[[allow]]`` with that reason (after the run had started).
+- gatesim: all 22 runs fail at the first clock edge, from three random starts and from all ones::
+
+      [1000] %Error: mae_tile.sv:256: Assertion failed in mae_array_tb.dut.u_u_tile_0.response_requested
+
+  The tile's RTL, simulated inside the top's netlist, enables its assertions by its reset register
+  (``disable iff (!reset_n)``), which starts at a random value while the top's response registers do too.
+  The assertion needs to stay off until the tile has been reset. Not fixed in this pass.
+- lvs: 9 shorts in the GDS, for example ``apb_paddr[2]`` to ``apb_paddr[3]`` to ``apb_paddr[5]`` to
+  ``apb_pwdata[21]``, and ``dsp_valid[6]`` to ``net23122``, while the router reported one spacing
+  violation only. Not read yet: where these shapes meet (port pins on the south edge, and the tiles'
+  pins) is the next step.
+
 .. image:: mae_array_route.png
    :width: 400
 
