@@ -286,8 +286,8 @@ Sign-off run
 synthesized netlist (commit a1de6ea) and was still in its DRC windows when this pass was recorded, 55
 minutes later; it had no verdict. The items it had written by then:
 
-- pass: lock, design, size, bench, coverage, mutants (the four mutants that survived before are now
-  caught).
+- pass: lock, design, size, bench, coverage and mutants (both of its items; which mutants survived
+  was not read).
 - equiv, placement, grid: every item passes; each failed only on its stale pending row, since removed.
   antenna: the kit has no antenna rules; its stale row is removed too.
 - structure: open only on two unread inputs, ``apb_paddr[0]`` and ``apb_paddr[1]``. The interface
