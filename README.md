@@ -63,10 +63,13 @@ Open, with the reason in `signoff/pending` and the run records:
 - The ECO stage (`flow/scripts/eco.tcl`) takes those misses on the routed database. Its edits met
   setup and hold on estimates, but the detailed route of the changed nets rerouted the whole tile and
   was stopped, so no level uses it yet (*Tile first pass*, ECO trial).
-- The top's routed database has one M3 spacing violation to VSS. Its `signoff run` had started when
-  this status was written (see the record for how far it got). In it, gate-level simulation fails at
-  the first clock edge from random starts: the tile RTL's `response_requested` assertion is enabled
-  before the tile's reset register has been cleared.
+- The top's routed database has one M3 spacing violation to VSS. Its first `signoff run` was still in
+  its DRC windows at the end of this pass, with no verdict (*Top first pass*, Sign-off run). In it,
+  gate-level simulation fails at the first clock edge from random starts (the tile RTL's
+  `response_requested` assertion is enabled before the tile's reset register has been cleared), and
+  LVS finds nine shorts in the GDS that the router did not report.
+- Flat timing of the routed top fails: setup -143.4 ps at SS, hold -40.1 ps at FF, clock insertion
+  732.6 ps and skew 235.7 ps at SS (*Top first pass*, Flat timing).
 - The top's clock tree: the tiles' trunk puts the tile pins within 2 ps of each other, but the register
   tree spans 523 to 685 ps, so the flat insertion (600 ps) and skew (100 ps) are missed; 15,259 hold
   buffers at a 15 ps margin (*Top first pass*). The flow's hold margin is now 6 ps (commit f349844).
@@ -74,8 +77,7 @@ Open, with the reason in `signoff/pending` and the run records:
   its global route reached 56.20% with no overflow and -9.9 ps of setup; the routed pass is next.
 - Each load of a constant now gets its own tie cell after global placement (commit 218d067). The top's
   routed database predates it, and one TIELOx1 there drives 512 bank inputs.
-- Flat timing and the per-placement IR map: flat timing was started on the final data (see *Top first
-  pass*); the IR map needs the top's sign-off IR results.
+- The per-placement IR map needs the top's sign-off IR results.
 
 ## RTL freeze
 
