@@ -276,8 +276,9 @@ the tile record), in each copy. Worst slack at each tile's ports at SS, from the
     u_tile_7  -141.8      -7.5
 
 The insertion of 732.6 ps exceeds the 497 to 685 ps that the tree stage measured with placement
-parasitics. The shift-mode sessions were started after these two; see the run table for whether they
-ended within this pass.
+parasitics. In shift mode at SS (``make flat-timing-shift.slow``) setup passes at +345.1 ps, and hold
+(-13.9 ps), insertion and skew read as in function mode. The session at FF in shift mode was still
+running when this pass was recorded.
 
 Sign-off run
 ------------
