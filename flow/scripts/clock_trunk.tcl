@@ -160,9 +160,14 @@ proc build_clock_trunk {clock_port block_iterms buffer delay_buffer spacing} {
   return [list $south_h_inputs $port_x $south_y]
 }
 
-# Delay buffers in front of the south H until both rows' pins arrive together, at the slow corner.
+# Delay buffers in front of the south H until both rows' pins arrive together, at the slow corner. A row
+# gap under half a delay buffer's own step is left as it is: a third buffer of 27 ps turned a gap of 12.5 ps
+# into -15.0 ps and put the south row's pins, the latest, 15 ps later. The step is kept between calls.
+set trunk_delay_step 0.0
 proc balance_clock_trunk {south_h_inputs port_x south_y block_pins delay_buffer} {
+  global trunk_delay_step
   set block [ord::get_db_block]
+  set last_gap ""
   for {set round 0} {$round < 12} {incr round} {
     trunk_update
     set south {}
@@ -177,9 +182,13 @@ proc balance_clock_trunk {south_h_inputs port_x south_y block_pins delay_buffer}
     }
     set gap [expr {[trunk_mean $north] - [trunk_mean $south]}]
     puts [format "trunk round %d: south rows %.1f ps, north %.1f ps, gap %.1f ps" $round [trunk_mean $south] [trunk_mean $north] $gap]
-    if {$gap < 10.0} {
+    if {$last_gap ne ""} {
+      set trunk_delay_step [expr {$last_gap - $gap}]
+    }
+    if {$gap < max(10.0, $trunk_delay_step / 2.0)} {
       return
     }
+    set last_gap $gap
     # A second call adds to the delay buffers of the first, so each takes the next free number.
     set index 0
     while {[$block findInst clk_trunk_south_delay_$index] ne "NULL"} {

@@ -74,6 +74,11 @@ if {$clock_structure ne "taps"} {
   } else {
     # BLOCK TRUNK
     lassign [build_clock_trunk clk $block_clock_pins $clock_trunk_buffer $clock_delay_buffer $clock_trunk_spacing] south_h_inputs port_x south_y
+
+    # The rows are balanced on repaired clock nets. Unrepaired, the north row read 521.7 ps and the south
+    # 390.4 ps, and the repaired trunk came 300.7 and 288.3 ps.
+    estimate_parasitics -placement
+    repair_clock_nets
     set block_pins [lmap iterm $block_clock_pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
     balance_clock_trunk $south_h_inputs $port_x $south_y $block_pins $clock_delay_buffer
     set block_insertion [trunk_block_insertion [lindex $blocks 0]]
@@ -111,7 +116,14 @@ source flow/scripts/scan_reorder.tcl
 # Every scan link is a flop-to-flop path with almost no wire, so most hold buffers serve the chains, and
 # the tile needs more than the default limit of 20% of its cells.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+
+# A level that repairs hold on its final route with the routed clock (groute_final_hold) leaves hold alone
+# here. At the top the global route moved the taps by up to 70 ps from this stage's estimate, and the hold
+# chains built here then cost setup: eight hold buffers, 260 ps, on a path to an SRAM input that missed setup
+# by 103 ps at the route, where the SRAM's clock had come earlier than the launch.
+if {!$groute_final_hold} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+}
 detailed_placement
 check_placement -verbose
 

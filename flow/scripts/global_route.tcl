@@ -187,20 +187,25 @@ proc spef_keep_nets {source target nets} {
 # so they are legalized inside an incremental route that follows the cells that move. The new buffers
 # can leave that route with some overflow, which it reports in place of the second full route's.
 if {$groute_final_repair} {
-  estimate_parasitics -global_routing
+  # The estimate needs a finished route, so the SPEF for the hold repair below is written before the
+  # incremental route starts. The setup repair must run inside that route: run after it, its changes were
+  # estimated without routing, and the top read -16.5 ps in the repair and -115.0 ps on the route.
+  set spef_stem $build_dir/groute_parasitics
+  if {$groute_final_hold} {
+    estimate_parasitics -global_routing -spef_file $spef_stem.spef
+  } else {
+    estimate_parasitics -global_routing
+  }
+  global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
   # Hold is repaired with the routed clock: the clock nets keep their global-route parasitics, read back
-  # from a SPEF of that estimate, and the data nets take the placement estimate, which the repair updates
-  # without routing each change. Hold repair on global-route parasitics alone ran for over 50 minutes at
-  # the top without finishing its first iteration. The SPEF is written before the incremental route
-  # starts, since the estimate needs a finished route.
+  # from the SPEF, and the data nets take the placement estimate, which the repair updates without routing
+  # each change. Hold repair on global-route parasitics alone ran for over 50 minutes at the top without
+  # finishing its first iteration. The setup repair leaves the clock nets as they were routed.
   if {$groute_final_hold} {
     set clock_nets [clock_net_names]
-    set spef_stem $build_dir/groute_parasitics
-    estimate_parasitics -global_routing -spef_file $spef_stem.spef
-    global_route -start_incremental
     estimate_parasitics -placement
     foreach view_corner $corners {
       set full [lindex [concat [glob -nocomplain ${spef_stem}_$view_corner.spef] [glob -nocomplain $spef_stem.spef]] 0]
@@ -214,8 +219,6 @@ if {$groute_final_repair} {
     }
     puts "hold repair with the routed parasitics of [llength $clock_nets] clock nets"
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
-  } else {
-    global_route -start_incremental
   }
   detailed_placement
   file delete $reports_dir/groute_congestion_final.rpt
