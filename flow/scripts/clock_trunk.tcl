@@ -160,12 +160,10 @@ proc build_clock_trunk {clock_port block_iterms buffer delay_buffer spacing} {
   return [list $south_h_inputs $port_x $south_y]
 }
 
-# Delay buffers in front of the south H until both rows' pins arrive together, at the slow corner. A row
-# gap under half a delay buffer's own step is left as it is: a third buffer of 27 ps turned a gap of 12.5 ps
-# into -15.0 ps and put the south row's pins, the latest, 15 ps later. The step is kept between calls.
-set trunk_delay_step 0.0
+# Delay buffers in front of the south H until both rows' pins arrive together, at the slow corner. A buffer
+# that leaves the rows further apart than before is taken out again: a third buffer of 30 ps turned a gap of
+# 12.5 ps into -15.0 ps and put the south row's pins, the latest, 15 ps later.
 proc balance_clock_trunk {south_h_inputs port_x south_y block_pins delay_buffer} {
-  global trunk_delay_step
   set block [ord::get_db_block]
   set last_gap ""
   for {set round 0} {$round < 12} {incr round} {
@@ -182,10 +180,22 @@ proc balance_clock_trunk {south_h_inputs port_x south_y block_pins delay_buffer}
     }
     set gap [expr {[trunk_mean $north] - [trunk_mean $south]}]
     puts [format "trunk round %d: south rows %.1f ps, north %.1f ps, gap %.1f ps" $round [trunk_mean $south] [trunk_mean $north] $gap]
-    if {$last_gap ne ""} {
-      set trunk_delay_step [expr {$last_gap - $gap}]
+    if {$last_gap ne "" && -$gap > $last_gap} {
+      set inst [$block findInst clk_trunk_south_delay_$index]
+      set source [[$inst findITerm A] getNet]
+      set net [[$inst findITerm Y] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $source
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      puts "trunk round $round: clk_trunk_south_delay_$index taken out again"
+      return
     }
-    if {$gap < max(10.0, $trunk_delay_step / 2.0)} {
+    if {$gap < 10.0} {
       return
     }
     set last_gap $gap
