@@ -383,6 +383,28 @@ and DRC are judged only once the tree and the routes exist.
      - --
      - 58,555 cells, 52.08%
      - *Top clock on the global route*
+   * - top global route, hold on the routed clock
+     - ``mae_array``
+     - b87387a
+     - global route (eight threads, 128 min)
+     - -115.0
+     - -2,511.1
+     - -0.7 ps
+     - 9 gcells
+     - --
+     - 62,753 cells, 52.26%
+     - *Top clock on the global route*, section Global route with the routed clock
+   * - top tree stage, trunk rows without overshoot
+     - ``mae_array``
+     - fe0d44d
+     - tree stage (eight threads)
+     - -25.8 (one scan link)
+     - -25.8
+     - -62.4 ps, left to the route
+     - not routed
+     - not routed
+     - 51,947 cells, 51.72%
+     - *Top clock on the global route*, section Trunk rows
    * - top tree stage, clock on M6 and M7
      - ``mae_array``
      - ebaed5b

@@ -126,18 +126,79 @@ tile, and its SPEF differs only in the date line::
 
 The changes after that commit touch the tile's scripts only through settings that the tile leaves off.
 
+Global route with the routed clock
+----------------------------------
+
+Commit b87387a, ``make build/mae_array/8_groute.odb`` from the M6 tree stage above, eight threads,
+2 h 8 min. Hold is met to within a picosecond, but setup fell to -115.0 ps::
+
+    groute   setup -115.0 ps (TNS -2,511.1 ps), hold -0.7 ps, 9 overflowing gcells (41 on M6 and 41 on M7
+             on the first route), 5 pins over the slew limit (617.9 ps at wire28740/A),
+             62,753 cells, 52.26%
+
+       slack  depth  path
+      -115.0   13  g_bank[0].u_bank/result_hit$_DFF_P_/QN -> g_band[1].u_response_band.rsp_action[20]$_DFF_P_/D
+      -103.2   15  result[207]$_DFF_P_/QN -> g_bank[7].u_bank/u_sram.u_macro/wd_in[207]
+       -91.5   15  result[207]$_DFF_P_/QN -> g_bank[6].u_bank/u_sram.u_macro/wd_in[207]
+       -85.9   13  g_bank[1].u_bank/result_action[46]$_DFF_P_/QN -> g_band[6].u_response_band.rsp_action[46]$_DFF_P_/D
+
+The tap rounds worked as in the trial: on the first route the target rose from 535.9 to 570.6 ps and the
+taps lay at -52.3 to +18.1 ps from it, and two rounds took them to -11.1 to +16.5 ps. The hold repair
+with the routed clock found 4,579 endpoints down to -56.0 ps, all at SRAM inputs, and met them with 40
+buffers. Two faults of the stage cost the setup:
+
+- The setup repair on the final route read -16.5 ps on its own estimate, and the route after it -115.0 ps.
+  Commit b87387a had moved the start of the incremental route behind the setup repair, so that the hold
+  SPEF could be written from a finished route, and the repair then estimated its changes without routing
+  them. The SPEF is now written first and the setup repair runs inside the incremental route again
+  (commit 8589f40).
+- The SRAM write-data paths carry hold chains from the tree stage. The path at -103.2 ps has eight hold
+  buffers of 29 to 37 ps each (about 260 ps) ahead of its logic; on the route the SRAM's clock came
+  earlier than the launch (capture 508.9 ps against launch 579.6 ps with the derates), so the chains
+  protect a hold check that no longer needs them. A level that repairs hold on the final route now skips
+  the tree stage's hold repair (commit 8589f40).
+
+The worst path, the spine from bank 0's result to response band 1, is the one named in the first pass.
+Its share of the derate is large, since its launch and capture taps are fed from different trunk points.
+
+Trunk rows
+----------
+
+On the M6 tree stage the trunk reached the tile pins at 301 to 305 ps (north row) and 314 to 319 ps
+(south row), so the south row, the later, set the tiles' latest flops. Six trunk buffers lie between the
+port and a north pin at 31 to 43 ps each, and about 96 ps of wire. Bigger trunk buffers were slower on
+the same database (BUFx16f: +3 ps at every pin; BUFx24: +17 to +21 ps; BUFx12: +25 to +51 ps), so
+BUFx12f stays. The south row's pins were late because the trunk's balance added a third delay buffer
+at a gap of 12.5 ps and left -15.0 ps. The balance is now made on repaired clock nets and takes a buffer
+out again when it leaves the rows further apart (commits 8589f40 and fe0d44d). On the rebuilt tree stage::
+
+    trunk round 0: south rows 185.9 ps, north 317.2 ps, gap 131.3 ps
+    trunk round 1: south rows 258.8 ps, north 292.0 ps, gap 33.2 ps
+    trunk round 2: south rows 284.8 ps, north 292.0 ps, gap 7.2 ps
+    trunk round 0: south rows 295.4 ps, north 307.8 ps, gap 12.5 ps
+    trunk round 1: south rows 322.8 ps, north 307.8 ps, gap -15.0 ps
+    trunk round 1: clk_trunk_south_delay_2 taken out again
+    clock taps round 4: target 531.6 ps, taps -16.3 to 16.6 ps from it, 0 changed
+
+The tree stage (eight threads) read setup -25.8 ps at one endpoint, a scan link from response band 3
+into the ingress skid register with no cell between them, which the tree stage's hold chains had split
+before, and hold -62.4 ps, now left to the final route; 51,947 cells at 51.72%. The latest tile pin moves
+from 319.1 to about 308 ps and the target from 535.9 to 531.6 ps. That is about
+half of what the insertion needs (see below).
+
 What is open
 ------------
 
-The global-route stage with these changes (commit b87387a, from the tree stage above) was still in its
-first repair when this record was written, so its figures, and whether the route is ready for detailed
-routing, are not known yet. Two things are open beyond it:
+The global-route stage with the changes of commits 8589f40 and fe0d44d was started from the rebuilt tree
+stage when this record was written; its figures are not known yet. Beyond it:
 
-- Insertion. On the route the taps' target (the tile flops' mean) came to 578.7 ps in the trial with the
-  clock on M6 and M7. The tile's own tree spreads its flops over 198 to 255 ps at SS, so its latest flops
-  would sit near 608 ps, over the 600 ps limit. The trunk to the tile pins must get about 20 ps faster
-  (wider trunk wires, fewer delay buffers in the rows' balance) or the tile's tree shorter.
-- The derate on the taps' unshared clock paths, about 50 ps on each path between two taps.
+- Insertion. The flat script measures the late arrival with the 5% derate. On the route the tiles' pins
+  came about 35 ps later than on the tree stage's estimate (target 570.6 against 535.9 ps), so with the
+  tile's own 255 ps at SS the latest tile flops sit near 597 ps before the derate and well over 600 ps
+  with it. Bigger buffers do not help; an inverter trunk, fewer stages to the north row or upper-layer
+  wide wires for the trunk are the choices left, or a shorter tree inside the tile.
+- The derate on the taps' unshared clock paths, about 50 ps on each path between two taps; the spine
+  paths carry it.
 
 The top's detailed route (about 4.5 h at twelve threads), its ECO and its sign-off wait for a route
 without overflow, setup within about 20 ps and hold met. Since the flow's ECO routes the whole level

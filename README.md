@@ -40,6 +40,7 @@ Timing is at SS (0.63 V, 100 C) with 5% derates unless a row says otherwise.
 | top global route, second pass | no overflow, setup within about 20 ps, hold met | 6 gcells; setup -214.2 ps, hold -71.0 ps (old clock structure) | *Top second pass*, fa612b8 |
 | top global route, tap structure | no overflow, setup within about 20 ps, hold met | 7 gcells; setup -33.3 ps at one endpoint (TNS -33.3 ps), hold -33.1 ps: not yet | *Top clock taps*, Repair on the final route, 2dd3a34 |
 | top global route, rebuilt by `make` with the signed tile's views | no overflow, setup within about 20 ps, hold met | 9 gcells; setup -69.5 ps (TNS -159.9 ps), hold -53.6 ps at 435 endpoints, taps up to 85 ps later than the tree stage's estimate: not yet | *Top clock on the global route*, 45e9346 |
+| top global route, hold on the routed clock | no overflow, setup within about 20 ps, hold met | 9 gcells; setup -115.0 ps (TNS -2,511.1 ps), hold -0.7 ps: not yet | *Top clock on the global route*, Global route with the routed clock, b87387a |
 | top tree stage, clock on M6 and M7 | taps within the tolerance of their target | target 535.9 ps on the estimate, taps -17.0 to +13.7 ps from it | *Top clock on the global route*, ebaed5b |
 | top, sign-off | SIGNOFF PASS | first pass only: slack, clocks, electrical, IR drop (VDD 2.0037% against 2%), DRC, LVS, routing and macros open | *Top first pass*, Sign-off run |
 | IR drop, virus power, every placement | 3% at 1.25 times | worst 0.74% (`u_tile_5`, VSS) on the first pass | *Top first pass*, Sign-off run (IR map) |
@@ -67,11 +68,14 @@ Open, with the reason in `signoff/pending` and the run records:
   the taps came 28 ps later on average and up to 85 ps at an SRAM in the crowded row, which caused the
   hold misses at the SRAM inputs (-62.5 ps), and the tile pins 43 ps later. The top's clock now takes M6
   and M7 only, and the global-route stage balances the taps again on its route and repairs hold with the
-  routed clock nets. That stage, from commit b87387a, had not been judged when this was written. In a
-  trial the route's target for the tile flops' mean was 578.7 ps, which with the tile's own spread (198 to
-  255 ps) leaves its latest flops near 608 ps against the 600 ps limit: the trunk to the tile pins needs
-  about 20 ps more speed, or the tile a shorter tree. Each path between two taps pays about 50 ps of
-  derate on its unshared clock path.
+  routed clock nets. That stage (b87387a) met hold (-0.7 ps) and left 9 overflowing gcells, but setup
+  fell to -115.0 ps: its setup repair ran outside the incremental route, and the tree stage's hold chains
+  on SRAM write-data paths cost up to 260 ps once the route moved the clock. Both are changed (8589f40,
+  fe0d44d), and the trunk's rows no longer end with an overshooting delay buffer; that global route has
+  not been judged yet. Insertion is open: the tile pins come about 35 ps later on the route than on the
+  estimate, so the tiles' latest flops sit near 597 ps before the 5% derate that the flat script applies,
+  and over 600 ps with it. Each path between two taps pays about 50 ps of derate on its unshared clock
+  path.
 - The top has not been routed around the signed tile: detailed route, the top's whole `signoff run` and
   the confirmation of the fixes to its first-pass DRC, LVS and IR misses wait for it.
 - Flat timing of the routed first-pass top fails: setup -143.4 ps at SS, hold -40.1 ps at FF, clock
