@@ -142,6 +142,9 @@ Commit b87387a, ``make build/mae_array/8_groute.odb`` from the M6 tree stage abo
        -91.5   15  result[207]$_DFF_P_/QN -> g_bank[6].u_bank/u_sram.u_macro/wd_in[207]
        -85.9   13  g_bank[1].u_bank/result_action[46]$_DFF_P_/QN -> g_band[6].u_response_band.rsp_action[46]$_DFF_P_/D
 
+.. image:: mae_array_route_clock_groute.png
+   :width: 600
+
 The tap rounds worked as in the trial: on the first route the target rose from 535.9 to 570.6 ps and the
 taps lay at -52.3 to +18.1 ps from it, and two rounds took them to -11.1 to +16.5 ps. The hold repair
 with the routed clock found 4,579 endpoints down to -56.0 ps, all at SRAM inputs, and met them with 40
