@@ -187,7 +187,10 @@ The tree stage (eight threads) read setup -25.8 ps at one endpoint, a scan link 
 into the ingress skid register with no cell between them, which the tree stage's hold chains had split
 before, and hold -62.4 ps, now left to the final route; 51,947 cells at 51.72%. The latest tile pin moves
 from 319.1 to about 308 ps and the target from 535.9 to 531.6 ps. That is about
-half of what the insertion needs (see below).
+half of what the insertion needs (see below). On that tree stage the eight tile pins lie at 301.8 to
+308.8 ps. Taking single trunk buffers out, in a probe on the same database, gains little: without the
+buffer south of the SRAM row the north pins come 5 ps earlier and the south pins 11 ps later, since the
+branch then drives the longer wire, and without the one at the north row's H nothing changes.
 
 What is open
 ------------
