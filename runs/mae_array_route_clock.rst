@@ -195,8 +195,20 @@ branch then drives the longer wire, and without the one at the north row's H not
 What is open
 ------------
 
-The global-route stage with the changes of commits 8589f40 and fe0d44d was started from the rebuilt tree
-stage when this record was written; its figures are not known yet. Beyond it:
+The global-route stage with the changes of commits 8589f40 and fe0d44d ran from the rebuilt tree stage
+(eight threads) and stopped before its hold repair, so it wrote no database. What it reached::
+
+    first route          85 overflowing gcells before repair, as before
+    first setup repair   +4.2 ps on its own estimate
+    tap rounds           target 562.0 ps (570.6 ps before), taps -38.2 to +14.9 ps, then -14.3 to +16.5 ps
+    final setup repair   +15.3 ps on the incremental route, no violating endpoint
+    Error: global_route.tcl, 226 build/mae_array/groute_parasitics_slow.spef holds 1280 of the 1288 nets asked for
+
+The setup repair, now before the hold repair, split 8 clock nets, and the clock nets were named after it,
+so the SPEF written before it lacked them. The nets are now named when the SPEF is written, and those that
+the repair makes keep the placement estimate (commit after e1c2048); the stage has not been run with that
+change. With the repair inside the route, setup held at +15.3 ps on its estimate, against -16.5 ps in the
+run before. Beyond it:
 
 - Insertion. The flat script measures the late arrival with the 5% derate. On the route the tiles' pins
   came about 35 ps later than on the tree stage's estimate (target 570.6 against 535.9 ps), so with the

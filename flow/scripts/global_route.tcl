@@ -192,6 +192,9 @@ if {$groute_final_repair} {
   # estimated without routing, and the top read -16.5 ps in the repair and -115.0 ps on the route.
   set spef_stem $build_dir/groute_parasitics
   if {$groute_final_hold} {
+    # The clock nets are named along with the SPEF: the repair below buffers some of them (8 of 1,288 at
+    # the top), and the new nets are not in it.
+    set clock_nets [clock_net_names]
     estimate_parasitics -global_routing -spef_file $spef_stem.spef
   } else {
     estimate_parasitics -global_routing
@@ -203,9 +206,8 @@ if {$groute_final_repair} {
   # Hold is repaired with the routed clock: the clock nets keep their global-route parasitics, read back
   # from the SPEF, and the data nets take the placement estimate, which the repair updates without routing
   # each change. Hold repair on global-route parasitics alone ran for over 50 minutes at the top without
-  # finishing its first iteration. The setup repair leaves the clock nets as they were routed.
+  # finishing its first iteration. Clock nets that the repair above made keep the placement estimate.
   if {$groute_final_hold} {
-    set clock_nets [clock_net_names]
     estimate_parasitics -placement
     foreach view_corner $corners {
       set full [lindex [concat [glob -nocomplain ${spef_stem}_$view_corner.spef] [glob -nocomplain $spef_stem.spef]] 0]
