@@ -61,9 +61,14 @@ set scan_clock_chains {clk {0 15} apb_clk {16 16}}
 set clock_layer M6
 set clock_min_layer M6
 # The trunk to the tile pins has a repeater every 120 um at most, and one span across the SRAM row. Shorter
-# spans were slower: at 50 um the buffers' own delay made the north row's pins 60 ps later.
+# spans were slower: at 50 um the buffers' own delay made the north row's pins 60 ps later. The repeaters are
+# inverters, since the stages' own delay is most of the trunk's: four INVx13 loaded with 30 fF each take 106 ps
+# at SS against 144 ps for four BUFx12f, and larger buffers were slower still on the trunk. The feeds stay
+# buffers, with a small inverter in front where they leave an inverted trunk net.
 set clock_trunk_spacing 120.0
-set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_trunk_buffer INVx13_ASAP7_75t_L
+set clock_feed_buffer BUFx12f_ASAP7_75t_L
+set clock_feed_inverter INVx4_ASAP7_75t_L
 # Taps in a 6 by 6 grid of the core, cells of 76 um, each with a local tree of the tree builder's.
 set clock_structure taps
 set clock_tap_grid 6

@@ -210,16 +210,26 @@ proc clock_tap_latencies {taps} {
 proc taps_trunk_points {} {
   set points {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clk_trunk_* [$inst getName]] && [taps_is_buffer $inst]} {
+    if {[string match clk_trunk_* [$inst getName]] && ([taps_is_buffer $inst] || [string match INV* [[$inst getMaster] getName]])} {
       lassign [taps_centre [list [$inst findITerm Y]]] x y
-      lappend points [list [[$inst findITerm Y] getNet] [trunk_arrival [$inst getName]/Y] $x $y]
+      set net [[$inst findITerm Y] getNet]
+      lappend points [list $net [trunk_arrival [$inst getName]/Y [trunk_edge $net]] $x $y]
     }
   }
   return $points
 }
 
+# A feed from an inverted trunk net starts with a small inverter (clock_feed_inverter) in front of its head
+# buffer, so that the trunk net still carries a light pin: with INVx13 heads (7.2 fF against 2.3 fF) the
+# trunk's stages that carried five feeds took 40 to 45 ps instead of 23 to 27 ps.
 proc taps_build_feed {cell point x y buffer spacing} {
+  global clock_feed_inverter
   lassign $point net arrival point_x point_y
+  if {[trunk_inversions $net] % 2} {
+    set invert_net [trunk_net clk_feed_${cell}_invert]
+    trunk_buffer clk_feed_${cell}_invert $clock_feed_inverter $point_x [expr {$point_y + 1.08}] $net $invert_net
+    set net $invert_net
+  }
   set head_net [trunk_net clk_feed_${cell}_head]
   trunk_buffer clk_feed_${cell}_head $buffer $point_x [expr {$point_y + 1.08}] $net $head_net
   set last [trunk_chain clk_feed_$cell $buffer $point_x $point_y $x $y $spacing $head_net]
@@ -296,7 +306,11 @@ proc build_clock_feeds {taps latencies target buffer spacing feed_ps wire_ps mar
 proc taps_feed_earlier {cell lateness margin buffer spacing} {
   global clock_feed_centres
   lassign [dict get $clock_feed_centres $cell] x y
-  set now [trunk_arrival clk_feed_${cell}_head/A]
+  set first [[ord::get_db_block] findInst clk_feed_${cell}_invert]
+  if {$first eq "NULL"} {
+    set first [[ord::get_db_block] findInst clk_feed_${cell}_head]
+  }
+  set now [trunk_arrival [$first getName]/A [trunk_edge [[$first findITerm A] getNet]]]
   set best ""
   foreach point [taps_trunk_points] {
     lassign $point net arrival point_x point_y

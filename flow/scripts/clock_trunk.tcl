@@ -3,7 +3,8 @@
 # clock net beforehand. The trunk is a hand-placed H-tree from the clock port to the blocks' clock pins:
 #   root buffer beside the port, repeaters to a branch point above the south block row, an H across each
 #   row, and repeaters north past the SRAM row to the north row's H.
-# The south H gets delay buffers until both rows' pins see the same arrival.
+# The south H gets delay buffers until both rows' pins see the same arrival. The repeaters may be inverters: each
+# H then ends in the port's polarity.
 
 proc trunk_dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -38,10 +39,42 @@ proc trunk_delay {name master x y iterms} {
   trunk_buffer $name $master $x $y $source $net
 }
 
+proc trunk_inverting {master} {
+  return [string match INV* $master]
+}
+
+# Inverters between the clock port and a trunk net, counted back along its drivers.
+proc trunk_inversions {net} {
+  set count 0
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $count
+    }
+    if {[trunk_inverting [[$driver getMaster] getName]]} {
+      incr count
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc trunk_edge {net} {
+  return [expr {[trunk_inversions $net] % 2 ? "fall" : "rise"}]
+}
+
 # Repeaters on a straight line from (x0, y0) to (x1, y1), one every spacing um or less, the last at the end.
+# A chain of inverters that must end in the port's polarity (even) takes one more where the count is odd.
 # Returns the last repeater.
-proc trunk_chain {name master x0 y0 x1 y1 spacing source} {
+proc trunk_chain {name master x0 y0 x1 y1 spacing source {even 0}} {
   set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $spacing - 1e-6)))}]
+  if {$even && [trunk_inverting $master] && ([trunk_inversions $source] + $count) % 2} {
+    incr count
+  }
   set net $source
   for {set i 1} {$i <= $count} {incr i} {
     set x [expr {$x0 + ($x1 - $x0) * $i / double($count)}]
@@ -59,9 +92,10 @@ proc trunk_update {} {
   report_worst_slack -max -digits 1
 }
 
-proc trunk_arrival {pin_name} {
+# Behind an odd number of inverters the clock's rising edge arrives as a fall.
+proc trunk_arrival {pin_name {edge rise}} {
   set pin [get_pins $pin_name]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge max]
   if {$path eq "NULL" || $path eq ""} {
     error "no clock arrival at $pin_name"
   }
@@ -148,9 +182,12 @@ proc build_clock_trunk {clock_port block_iterms buffer delay_buffer spacing} {
     for {set i 0} {$i < [llength $pins]} {incr i 2} {
       set pair [lrange $pins $i [expr {$i + 1}]]
       set x [trunk_mean [lmap p $pair {lindex $p 0}]]
-      set inst [trunk_chain clk_trunk_${side}_h$i $buffer $port_x $y $x $y $spacing $source]
+      set inst [trunk_chain clk_trunk_${side}_h$i $buffer $port_x $y $x $y $spacing $source 1]
       foreach p $pair {
         [lindex $p 1] connect [[$inst findITerm Y] getNet]
+      }
+      if {[trunk_inversions [[$inst findITerm Y] getNet]] % 2} {
+        error "clock trunk: the pins of [$inst getName] would get the inverted clock"
       }
       if {$side eq "south"} {
         lappend south_h_inputs [[[ord::get_db_block] findInst clk_trunk_${side}_h${i}_1] findITerm A]

@@ -73,6 +73,12 @@ if {$clock_structure ne "taps"} {
     balance_clock_taps $taps {} 0 $clock_delay_buffer $clock_delay_ps $clock_tap_tolerance 8 {} 0 0
   } else {
     # BLOCK TRUNK
+    # The taps leave the port net before the trunk's nets are repaired. Left on it, they made the port net
+    # span the die, its repair put 20 buffers on it, and one of them stayed between the port and the trunk's
+    # root with the others hanging on it after the feeds took the taps (28 ps at SS).
+    foreach tap $taps {
+      [[$block findInst [lindex $tap 0]] findITerm A] disconnect
+    }
     lassign [build_clock_trunk clk $block_clock_pins $clock_trunk_buffer $clock_delay_buffer $clock_trunk_spacing] south_h_inputs port_x south_y
 
     # The rows are balanced on repaired clock nets. Unrepaired, the north row read 521.7 ps and the south
@@ -87,13 +93,13 @@ if {$clock_structure ne "taps"} {
     # The feeds load the trunk, so its rows are balanced again before the taps are.
     trunk_update
     set register_target [expr {[trunk_mean [lmap name $block_pins {trunk_arrival $name}]] + $block_insertion}]
-    build_clock_feeds $taps $latencies $register_target $clock_trunk_buffer $clock_trunk_spacing $clock_feed_ps \
+    build_clock_feeds $taps $latencies $register_target $clock_feed_buffer $clock_trunk_spacing $clock_feed_ps \
       $clock_feed_wire_ps $clock_feed_margin $clock_feed_distance
     estimate_parasitics -placement
     repair_clock_nets
     balance_clock_trunk $south_h_inputs $port_x $south_y $block_pins $clock_delay_buffer
     balance_clock_taps $taps $block_pins $block_insertion $clock_delay_buffer $clock_delay_ps $clock_tap_tolerance 8 \
-      $clock_trunk_buffer $clock_trunk_spacing $clock_feed_margin
+      $clock_feed_buffer $clock_trunk_spacing $clock_feed_margin
   }
 }
 
