@@ -215,12 +215,16 @@ it. ``clock_tree_synthesis -clk_nets`` then builds trees below the free taps and
 ``BUFx12f`` leaves (``BUFx8`` leaves of 20 sinks took 47 to 52 ps in a tile trial). A gate thus hangs at the
 top of its cell's tree, and its registers arrive with the free ones instead of a gate and a subtree later.
 
-``clock_trunk.tcl`` builds the tiles' trunk by hand: a ``BUFx12f`` beside the clock port, repeaters at
-most 120 um apart to a branch point above the south tile row, a chain north around the SRAM row, and an H
-across each tile row whose last buffer drives each pair of tile pins. ``BUFx4`` delay buffers go in front
-of the south row's H until both rows' pins meet within 10 ps. Each grid cell's taps are fed from the
-trunk by a chain of their own, which starts with a buffer beside a trunk buffer, so that the trunk net
-carries one pin for it. The feed leaves from the latest trunk buffer that still lets the cell's earliest
+``clock_trunk.tcl`` builds the tiles' trunk by hand from ``INVx13`` inverters: one beside the clock
+port, repeaters at most 120 um apart to a branch point above the south tile row, a chain north around the
+SRAM row, and an H across each tile row whose last inverter drives each pair of tile pins. An H whose pins
+would see the inverted clock gets one more inverter. Inverters were chosen because the stages' own delay is
+most of the trunk's (16 to 40 ps a stage at SS, against 31 to 43 ps for ``BUFx12f``). The taps leave the
+port net before the trunk's nets are repaired, since a repair of the die-wide port net left a buffer and
+its dangling tree ahead of the root. ``BUFx4`` delay buffers go in front of the south row's H until both
+rows' pins meet within 10 ps. Each grid cell's taps are fed from the trunk by a chain of ``BUFx12f`` of
+their own, which starts beside a trunk inverter, so that the trunk net carries one light pin for it
+(an ``INVx4`` ahead of the head buffer where the trunk net is inverted). The feed leaves from the latest trunk buffer that still lets the cell's earliest
 tap reach the target, counted at 25 ps a buffer and 0.5 ps a um of wire with 40 ps to spare. The target
 is the mean arrival at the tile pins plus the middle of the tile's minimum and maximum clock-tree path in
 its slow Liberty model. ``BUFx4`` delay buffers beside each tap then bring what it balances (the median

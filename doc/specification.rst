@@ -398,7 +398,7 @@ scan shift both run at 100 MHz. The two domains meet only at
 is held stable while the request is high. The crossings are bounded to one
 core period.
 
-The ``clk`` tree is built from the tiles outwards. A trunk of placed buffers runs from the south-centre
+The ``clk`` tree is built from the tiles outwards. A trunk of placed inverters runs from the south-centre
 pin north through the channel between the middle tiles and around the SRAM row, with an H along each tile
 row to the eight tile clock pins, and delay buffers in front of the south row so that both rows see one
 arrival. The top's registers, clock gates and SRAM clock pins hang on taps in a 6 by 6 grid of the core.

@@ -427,3 +427,25 @@ and DRC are judged only once the tree and the routes exist.
      - same
      - same final DEF and netlist
      - *Top clock on the global route*, section Tile rebuilt from a clean clone
+   * - top tree stage, trunk of inverters (trial on the tile's tree-stage views)
+     - ``mae_array``
+     - 9d7d15d
+     - tree stage (eight threads)
+     - +15.0
+     - 0
+     - -83.6 ps, left to the route
+     - not routed
+     - not routed
+     - 51,867 cells, 51.72%
+     - *Top clock trunk of inverters*, section Second trial
+   * - top global route, trunk of inverters (trial on the tile's tree-stage views)
+     - ``mae_array``
+     - a700c89 on the tree stage of 9d7d15d
+     - global route, through the start of the hold repair (eight threads)
+     - -45.3 (dps_valid alone)
+     - --
+     - -105.3 ps before the hold repair
+     - 53 gcells on the first route
+     - not routed
+     - --
+     - *Top clock trunk of inverters*, section Global route of the second trial

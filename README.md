@@ -42,6 +42,8 @@ Timing is at SS (0.63 V, 100 C) with 5% derates unless a row says otherwise.
 | top global route, rebuilt by `make` with the signed tile's views | no overflow, setup within about 20 ps, hold met | 9 gcells; setup -69.5 ps (TNS -159.9 ps), hold -53.6 ps at 435 endpoints, taps up to 85 ps later than the tree stage's estimate: not yet | *Top clock on the global route*, 45e9346 |
 | top global route, hold on the routed clock | no overflow, setup within about 20 ps, hold met | 9 gcells; setup -115.0 ps (TNS -2,511.1 ps), hold -0.7 ps: not yet | *Top clock on the global route*, Global route with the routed clock, b87387a |
 | top tree stage, clock on M6 and M7 | taps within the tolerance of their target | target 535.9 ps on the estimate, taps -17.0 to +13.7 ps from it | *Top clock on the global route*, ebaed5b |
+| top tree stage, trunk of inverters (trial on the tile's tree-stage views) | 600 ps insertion flat, with the derate | tile pins 284.2 to 291.5 ps (301.8 to 308.8 with BUFx12f), target 527.5 ps, setup +15.0 ps | *Top clock trunk of inverters*, 9d7d15d |
+| top global route, trunk of inverters (same trial) | no overflow, setup within about 20 ps, hold met | 53 gcells on the first route; target 557.5 ps (+30.0 ps on the route); setup -45.3 ps at `dps_valid` alone; hold -105.3 ps before its repair, which had not ended when this record was written: not yet | *Top clock trunk of inverters*, a700c89 |
 | top, sign-off | SIGNOFF PASS | first pass only: slack, clocks, electrical, IR drop (VDD 2.0037% against 2%), DRC, LVS, routing and macros open | *Top first pass*, Sign-off run |
 | IR drop, virus power, every placement | 3% at 1.25 times | worst 0.74% (`u_tile_5`, VSS) on the first pass | *Top first pass*, Sign-off run (IR map) |
 | plain channel width | at most 12 um | 3.888 um (top, routed first pass) | *Top first pass*, final figures |
@@ -71,11 +73,13 @@ Open, with the reason in `signoff/pending` and the run records:
   routed clock nets. That stage (b87387a) met hold (-0.7 ps) and left 9 overflowing gcells, but setup
   fell to -115.0 ps: its setup repair ran outside the incremental route, and the tree stage's hold chains
   on SRAM write-data paths cost up to 260 ps once the route moved the clock. Both are changed (8589f40,
-  fe0d44d), and the trunk's rows no longer end with an overshooting delay buffer; that global route has
-  not been judged yet. Insertion is open: the tile pins come about 35 ps later on the route than on the
-  estimate, so the tiles' latest flops sit near 597 ps before the 5% derate that the flat script applies,
-  and over 600 ps with it. Each path between two taps pays about 50 ps of derate on its unshared clock
-  path.
+  fe0d44d), and the trunk's rows no longer end with an overshooting delay buffer. The trunk is now made of
+  inverters (9d7d15d), which brings the tile pins about 13 ps earlier on the tree stage. In a trial on the
+  tile's tree-stage views the global route with these changes passed the hold SPEF that had stopped it,
+  met setup on every register path and missed it at the `dps_valid` output (-45.3 ps); its hold repair
+  had not ended when the record was written. Insertion is still open by a few picoseconds: on the route the
+  target rose by 30 ps again, which puts the tiles' latest flops near 602 ps with the 5% derate that the
+  flat script applies. Each path between two taps pays about 50 ps of derate on its unshared clock path.
 - The top has not been routed around the signed tile: detailed route, the top's whole `signoff run` and
   the confirmation of the fixes to its first-pass DRC, LVS and IR misses wait for it.
 - Flat timing of the routed first-pass top fails: setup -143.4 ps at SS, hold -40.1 ps at FF, clock
