@@ -68,6 +68,9 @@ starts with an ``INVx4`` (2.3 fF) ahead of its ``BUFx12f`` head (commit 9d7d15d)
 
     cts   setup +15.0 ps (TNS 0), hold -83.6 ps (left to the route), 51,867 cells, 51.72%
 
+.. image:: mae_array_inverter_trunk_cts.png
+   :width: 600
+
 From the port to ``u_tile_0/clk``:
 
 .. list-table::
