@@ -441,11 +441,11 @@ and DRC are judged only once the tree and the routes exist.
    * - top global route, trunk of inverters (trial on the tile's tree-stage views)
      - ``mae_array``
      - a700c89 on the tree stage of 9d7d15d
-     - global route, through the start of the hold repair (eight threads)
-     - -45.3 (dps_valid alone)
-     - --
-     - -105.3 ps before the hold repair
-     - 53 gcells on the first route
+     - global route (eight threads, 3 h 39 min beside the tile's rebuild)
+     - -50.5
+     - -1,401.1
+     - +0.3 ps
+     - 11 gcells (53 on the first route)
      - not routed
-     - --
+     - 62,461 cells, 52.24%
      - *Top clock trunk of inverters*, section Global route of the second trial

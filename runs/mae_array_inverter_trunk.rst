@@ -146,10 +146,25 @@ the stage got further than in fe0d44d, past the hold SPEF that had stopped it::
     hold repair          with the routed parasitics of 1282 clock nets
                          6,422 endpoints, down to -105.3 ps (u_south_chain stage 1 out_data[254] SE)
 
+The hold repair met hold with 310 buffers, and the stage wrote its database after 3 h 39 min::
+
+    groute   setup -50.5 ps (TNS -1,401.1 ps), hold +0.3 ps, 11 overflowing gcells, 62,461 cells, 52.24%,
+             slew over 320 ps at a few pins (362.8 ps at place20634/A)
+
+       slack  depth  path
+       -50.5   16  bank_retry[49]$_SDFF_PN0_/QN -> g_bank[6].u_bank/lookup_tag[25]$_DFF_P_/D
+       -45.3    9  egress_out_valid$_SDFF_PN0_/QN -> dps_valid
+       -42.3    8  cfg_entry[0]$_SDFFE_PN0P_/QN -> u_tile_0/cfg_entry[0]
+
+The worst path carries two hold buffers of the final repair (43.3 and 33.7 ps), and its launch clock
+comes at 553.0 ps against a capture at 470.3 ps with the early derate (16.2 ps of pessimism given back).
+The hold repair thus still buys hold with setup where launch and capture taps are fed from different
+trunk points.
+
 On the route the target rose by 30.0 ps (527.5 to 557.5 ps), as in the run of fe0d44d (30.4 ps). With
 the signed tile's figures that puts the tile's latest flops near 573 ps before the derate, about 602 ps
 with it, so insertion is still open by a few picoseconds.
 
-Every register-to-register path met setup on the final route's estimate. The one miss is the output
-port ``dps_valid``: its register, ``egress_out_valid``, is timed against the port budget from the mean
+Before the hold repair every register-to-register path met setup on the final route's estimate, and the
+one miss was the output port ``dps_valid``: its register, ``egress_out_valid``, is timed against the port budget from the mean
 clock arrival, and the route moved its tap later.

@@ -43,7 +43,7 @@ Timing is at SS (0.63 V, 100 C) with 5% derates unless a row says otherwise.
 | top global route, hold on the routed clock | no overflow, setup within about 20 ps, hold met | 9 gcells; setup -115.0 ps (TNS -2,511.1 ps), hold -0.7 ps: not yet | *Top clock on the global route*, Global route with the routed clock, b87387a |
 | top tree stage, clock on M6 and M7 | taps within the tolerance of their target | target 535.9 ps on the estimate, taps -17.0 to +13.7 ps from it | *Top clock on the global route*, ebaed5b |
 | top tree stage, trunk of inverters (trial on the tile's tree-stage views) | 600 ps insertion flat, with the derate | tile pins 284.2 to 291.5 ps (301.8 to 308.8 with BUFx12f), target 527.5 ps, setup +15.0 ps | *Top clock trunk of inverters*, 9d7d15d |
-| top global route, trunk of inverters (same trial) | no overflow, setup within about 20 ps, hold met | 53 gcells on the first route; target 557.5 ps (+30.0 ps on the route); setup -45.3 ps at `dps_valid` alone; hold -105.3 ps before its repair, which had not ended when this record was written: not yet | *Top clock trunk of inverters*, a700c89 |
+| top global route, trunk of inverters (same trial) | no overflow, setup within about 20 ps, hold met | 11 gcells; setup -50.5 ps (TNS -1,401.1 ps, -45.3 ps at `dps_valid` before the hold repair), hold +0.3 ps; target 557.5 ps (+30.0 ps on the route): not yet | *Top clock trunk of inverters*, a700c89 |
 | top, sign-off | SIGNOFF PASS | first pass only: slack, clocks, electrical, IR drop (VDD 2.0037% against 2%), DRC, LVS, routing and macros open | *Top first pass*, Sign-off run |
 | IR drop, virus power, every placement | 3% at 1.25 times | worst 0.74% (`u_tile_5`, VSS) on the first pass | *Top first pass*, Sign-off run (IR map) |
 | plain channel width | at most 12 um | 3.888 um (top, routed first pass) | *Top first pass*, final figures |
@@ -76,8 +76,8 @@ Open, with the reason in `signoff/pending` and the run records:
   fe0d44d), and the trunk's rows no longer end with an overshooting delay buffer. The trunk is now made of
   inverters (9d7d15d), which brings the tile pins about 13 ps earlier on the tree stage. In a trial on the
   tile's tree-stage views the global route with these changes passed the hold SPEF that had stopped it,
-  met setup on every register path and missed it at the `dps_valid` output (-45.3 ps); its hold repair
-  had not ended when the record was written. Insertion is still open by a few picoseconds: on the route the
+  met hold (+0.3 ps) with 11 overflowing gcells, but its hold buffers left setup at -50.5 ps on spine
+  paths whose launch and capture taps hang on different trunk points. Insertion is still open by a few picoseconds: on the route the
   target rose by 30 ps again, which puts the tiles' latest flops near 602 ps with the 5% derate that the
   flat script applies. Each path between two taps pays about 50 ps of derate on its unshared clock path.
 - The top has not been routed around the signed tile: detailed route, the top's whole `signoff run` and
