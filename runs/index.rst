@@ -449,3 +449,14 @@ and DRC are judged only once the tree and the routes exist.
      - not routed
      - 62,461 cells, 52.24%
      - *Top clock trunk of inverters*, section Global route of the second trial
+   * - tile rebuilt on a new machine
+     - ``mae_tile``
+     - a700c89
+     - final database, views and GDS (6 h 30 min)
+     - same as the signed tile
+     - --
+     - same
+     - --
+     - same
+     - same final DEF and netlist
+     - *Top clock trunk of inverters*, section Tile rebuilt on the new machine

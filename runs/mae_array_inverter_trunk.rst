@@ -168,3 +168,18 @@ with it, so insertion is still open by a few picoseconds.
 Before the hold repair every register-to-register path met setup on the final route's estimate, and the
 one miss was the output port ``dps_valid``: its register, ``egress_out_valid``, is timed against the port budget from the mean
 clock arrival, and the route moved its tap later.
+
+Tile rebuilt on the new machine
+-------------------------------
+
+``make mae_tile`` at commit a700c89, from an empty build folder at the tile's thread counts, gave the
+same final DEF and netlist as the signed tile (*Top clock on the global route*, section Tile rebuilt
+from a clean clone)::
+
+    ce058ca5e89a1921327d25341c385aa0  build/mae_tile/final.def
+    a812c2d078e50099a92252dba0632291  build/mae_tile/final.v
+
+It took 6 h 30 min, most of it in the detailed route and the two ECO rounds, which shared the machine
+with the top's trial global route. The tile's ``signoff run`` was not repeated on this build. The changes
+of commit 9d7d15d lie on the trunk and feed code, which only a level with blocks runs, so the tile's
+scripts behave as before.
