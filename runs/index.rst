@@ -452,7 +452,7 @@ and DRC are judged only once the tree and the routes exist.
    * - tile rebuilt on a new machine
      - ``mae_tile``
      - a700c89
-     - final database, views and GDS (6 h 30 min)
+     - final database, views and GDS (about 6 h 35 min)
      - same as the signed tile
      - --
      - same

@@ -179,7 +179,7 @@ from a clean clone)::
     ce058ca5e89a1921327d25341c385aa0  build/mae_tile/final.def
     a812c2d078e50099a92252dba0632291  build/mae_tile/final.v
 
-It took 6 h 30 min, most of it in the detailed route and the two ECO rounds, which shared the machine
+It took about 6 h 35 min, most of it in the detailed route and the two ECO rounds, which shared the machine
 with the top's trial global route. The tile's ``signoff run`` was not repeated on this build. The changes
 of commit 9d7d15d lie on the trunk and feed code, which only a level with blocks runs, so the tile's
 scripts behave as before.
