@@ -177,7 +177,7 @@ while the core is out of reset (*Interface*, section Handshake). The start-up se
 3. Write every profile that traffic can select. For entries 0 to 3, write the entry to STAGE0 and
    STAGE1, then CMD with op 2, the profile and the entry. The lookup count is entry 4, with the count in
    STAGE0 bits 2:0 (for example CMD 0x0014_0002 for the count of profile 2).
-4. Write CTRL with bit 0 set. ``prs_ready`` may rise once the access completes.
+4. Write CTRL with bit 0 set. ``prs_ready`` can rise before the access completes.
 
 Every access that ends with PSLVERR at 0 has taken effect. A bucket or profile can be read back with op
 1 or 3, after which the STAGE words hold the result. The counters (PKT_COUNT, LOOKUP_COUNT, MISS_COUNT,

@@ -429,8 +429,9 @@ Resets at the ports
        untouched.
    * - APB access in the first cycle after ``apb_rst_n`` rises
      - The domain stays in reset until the second or third ``apb_clk`` edge
-       after the rise. The access waits with ``apb_pready`` 0 until then and
-       completes normally.
+       after the rise. An access whose setup phase ends at the first or a
+       later ``apb_clk`` edge after the rise waits with ``apb_pready`` 0 until
+       the domain has left reset, and then completes normally.
    * - Core reset, during
      - ``prs_ready`` and ``dps_valid`` are 0 and the packets in flight are
        dropped. ID, STATUS, STAGE words and undefined addresses behave as
@@ -760,7 +761,9 @@ Scan
 ====
 
 In shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz.
-In function both are 0 and ``scan_in`` is ignored.
+In function both are 0 and ``scan_in`` is ignored. A shift leaves the flops,
+CMD, the STAGE words and the buckets undefined, so the array is started again
+as at power-up.
 
 .. list-table::
    :header-rows: 1

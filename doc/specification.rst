@@ -39,8 +39,10 @@ A packet goes through these steps:
   two more can wait in the ingress.
 - The dispatcher picks a tile round robin among the tiles that are ready and
   hold a credit, starting at tile 0 after a core reset. With all tiles free,
-  packet n goes to tile n mod 8. The tile writes the vector into its lowest
-  free thread one cycle after it arrives at the tile pins.
+  packet n goes to tile n mod 8. Each row's dispatch bus is registered at
+  every tile position, so a vector reaches tile t (t mod 4) cycles later than
+  the first tile of its row. The tile writes the vector into its lowest free
+  thread one cycle after it arrives at the tile pins.
 - The thread latches the profile number (vector byte 0, bits 2:0) and that
   profile's lookup count at dispatch. Counts 5 to 7 act as 4. A packet with
   count 0 is finished at dispatch and leaves unchanged. A merge that later
@@ -626,10 +628,10 @@ The run uses repeat mode instead:
   of a profile merge complementary patterns into the same vector bytes.
 - The threads restart their lookups without new packets. With 8 threads a
   tile and an 8-cycle loop, each tile issues in each cycle (see *Throughput*).
-- The run reads ``LOOKUP_COUNT``, which counts bank reads, at both ends of a
-  2,000-cycle steady window and prints the average per cycle. No cycle can
-  have more than eight, so an average of 8.00 means that all eight banks read
-  in every cycle of the window.
+- The run reads ``LOOKUP_COUNT``, which counts the lookups read at a bank, at
+  both ends of a 2,000-cycle steady window and prints the average per cycle.
+  No cycle can have more than eight, so an average of 8.00 means that all
+  eight banks read in every cycle of the window.
 - Clearing ``CTRL.repeat`` lets each packet complete at the end of its pass.
   Each pass ends with the same merged bytes, so the final vectors do not
   depend on the number of passes, and the run checks them against the
