@@ -101,6 +101,10 @@ class mae_array_bench;
   int watched_number = -1;
   realtime watched_departure = 0.0;
 
+  // Outcomes of the packets that core resets dropped; none of them may leave the deparser later
+  vector_t dropped[$];
+  bit dropped_folds[logic [63:0]];
+
   bit core_reset_seen = 1'b0;
   bit apb_reset_seen = 1'b0;
   bit enable_known_off = 1'b1;
@@ -209,7 +213,33 @@ class mae_array_bench;
     model.prune(oldest_epoch());
   endfunction
 
+  function void drop_packet(packet_t packet);
+    vector_t results[$];
+    int lookups;
+    int misses;
+    bit certain;
+    string problem;
+    model.evaluate(packet.data, packet.epoch_low, model.started, results, lookups, misses, certain, problem);
+    foreach (results[i]) begin
+      dropped.push_back(results[i]);
+      dropped_folds[fold(results[i])] = 1'b1;
+    end
+  endfunction
+
+  function logic [63:0] fold(vector_t data);
+    return data[63:0] ^ data[127:64] ^ data[191:128] ^ data[255:192];
+  endfunction
+
+  function bit was_dropped(vector_t data);
+    if (!dropped_folds.exists(fold(data))) return 1'b0;
+    foreach (dropped[i]) begin
+      if (dropped[i] == data) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function void sample_clk(logic prs_ready_now, logic dps_valid_now, logic [255:0] dps_data_now);
+    bit stale;
     prs_ready = prs_ready_now;
     dps_valid = dps_valid_now;
     dps_data = dps_data_now;
@@ -226,7 +256,11 @@ class mae_array_bench;
         fail("dps_valid or dps_data changed while the deparser stalled");
       end
       if (dps_valid && departure_forbidden) fail("packet delivered while CTRL.repeat is set");
-      if (dps_valid && dps_ready) depart_packet();
+
+      // A dropped vector is reported once and kept off the scoreboard, which stays in step
+      stale = dps_valid === 1'b1 && was_dropped(dps_data);
+      if (stale && !dps_stalled) fail($sformatf("vector of a packet dropped by a core reset on the deparser port: %h", dps_data));
+      if (dps_valid && dps_ready && !stale) depart_packet();
       dps_stalled = dps_valid && !dps_ready;
       dps_held = dps_data;
       if (in_flight.size() > 0 && !deparser_stall && !departure_forbidden
@@ -341,13 +375,24 @@ class mae_array_bench;
   logic dps_valid_now = 1'b0;
 
   function void observe(logic prs_ready_value, logic dps_valid_value);
+    bit prs_ready_rose;
+    bit dps_valid_rose;
+    prs_ready_rose = prs_ready_value === 1'b1 && prs_ready_now !== 1'b1;
+    dps_valid_rose = dps_valid_value === 1'b1 && dps_valid_now !== 1'b1;
     prs_ready_now = prs_ready_value;
     dps_valid_now = dps_valid_value;
+    if (!core_reset_seen) return;
+    if (!rst_n && (prs_ready_rose || dps_valid_rose)) begin
+      fail($sformatf("prs_ready %b dps_valid %b while rst_n is low", prs_ready_value, dps_valid_value));
+    end else if (enable_known_off && prs_ready_rose) begin
+      fail("prs_ready rose while CTRL.enable is 0");
+    end
   endfunction
 
   task assert_core_reset();
     rst_n = 1'b0;
     -> reset_change;
+    foreach (in_flight[i]) drop_packet(in_flight[i]);
     in_flight.delete();
     model.core_reset();
     enable_known_off = 1'b1;
@@ -367,6 +412,9 @@ class mae_array_bench;
   endtask
 
   function void release_core_reset();
+    if (core_reset_seen && (prs_ready_now !== 1'b0 || dps_valid_now !== 1'b0)) begin
+      fail($sformatf("prs_ready %b dps_valid %b as rst_n rises", prs_ready_now, dps_valid_now));
+    end
     rst_n = 1'b1;
     -> reset_change;
   endfunction
