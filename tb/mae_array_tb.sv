@@ -419,6 +419,64 @@ class mae_array_bench;
     -> reset_change;
   endfunction
 
+  // SHORT CORE RESETS
+  // Each change of rst_n keeps this far from the edges of both clocks, in clk periods, less 1 ps for rounding
+  real edge_margin = 0.1;
+
+  function real edge_distance(realtime moment, realtime origin, real spacing);
+    real phase;
+    phase = (moment - origin) - spacing * $floor((moment - origin) / spacing);
+    return phase < spacing - phase ? phase : spacing - phase;
+  endfunction
+
+  // Holds rst_n low from `start` to `start + width` clk periods after a falling clk edge, taking the
+  // first such edge where neither change comes near an apb_clk edge. With `flowing` set, the parser
+  // must be offering and a vector must wait on the deparser port when rst_n falls.
+  task pulse_core_reset(real start, real width, bit flowing);
+    realtime apb_edge;
+    realtime clk_edge;
+    realtime fall;
+    realtime rise;
+    real margin;
+    int edges;
+    int lost;
+    bit found;
+    margin = edge_margin * clk_period - 0.001;
+
+    // assert_core_reset checks the ports 0.1 ns after the fall, which must still be inside the pulse
+    if (width * clk_period < 0.2) fail("stimulus fault: core reset pulse below 0.2 ns");
+
+    // Cycle away from apb_clk edges
+    @(negedge port.apb_clk);
+    apb_edge = $realtime;
+    found = 1'b0;
+    for (int attempt = 0; attempt < 2000 && !found; attempt++) begin
+      @(negedge port.clk);
+      clk_edge = $realtime;
+      fall = clk_edge + start * clk_period;
+      rise = fall + width * clk_period;
+      #(start * clk_period);
+      found = (!flowing || (dps_valid_now === 1'b1 && prs_valid)) && edge_distance(fall, apb_edge, apb_period / 2.0) > margin
+              && edge_distance(rise, apb_edge, apb_period / 2.0) > margin;
+    end
+    if (!found) fail("stimulus fault: no cycle for a core reset pulse");
+    if (edge_distance(fall, clk_edge, clk_period / 2.0) < margin || edge_distance(rise, clk_edge, clk_period / 2.0) < margin) begin
+      fail($sformatf("stimulus fault: core reset pulse %0.2f + %0.2f periods changes at a clk edge", start, width));
+    end
+    edges = 0;
+    for (int k = 0; real'(k) + 0.5 < start + width; k++) begin
+      if (real'(k) + 0.5 > start) edges++;
+    end
+
+    // Pulse
+    lost = in_flight.size();
+    assert_core_reset();
+    #(rise - $realtime);
+    release_core_reset();
+    $display("core reset from %0.2f to %0.2f ns, %0d rising clk edges inside, %0d packets in flight dropped",
+             fall, rise, edges, lost);
+  endtask
+
   function void assert_apb_reset();
     apb_rst_n = 1'b0;
     -> reset_change;
@@ -1830,6 +1888,43 @@ class mae_array_bench;
   endtask
 
   // CORE RESET
+  // Pulses in full traffic, the first four with no rising clk edge inside and the rest with one. The
+  // ports stay closed until CTRL.enable is written again, which comes after the checks of the cleared
+  // registers and the profile reload.
+  task reset_pulses();
+    real starts[9];
+    real widths[9];
+    starts = '{0.1, 0.7, 0.6, 0.65, 0.3, 0.2, 0.15, 0.7, 0.6};
+    widths = '{0.3, 0.4, 0.8, 0.6, 0.4, 1.0, 1.2, 1.4, 1.6};
+    feed_profiles = '{1};
+    parser_idle_percent = 0;
+    deparser_ready_percent = 100;
+    feeding = 1'b1;
+    fork
+      feeder();
+    join_none
+    foreach (widths[i]) begin
+      wait_departed(departed_total + 40, 5000);
+      pulse_core_reset(starts[i], widths[i], 1'b1);
+
+      // Cleared registers, then the reload and the enable
+      wait_clk(30);
+      wait_core_ready();
+      apb_expect(ADDR_CTRL, 32'h0, "CTRL after a short core reset");
+      apb_expect(ADDR_PKT_COUNT, 32'h0, "PKT_COUNT after a short core reset");
+      apb_expect(ADDR_LOOKUP_COUNT, 32'h0, "LOOKUP_COUNT after a short core reset");
+      apb_expect(ADDR_MISS_COUNT, 32'h0, "MISS_COUNT after a short core reset");
+      apb_expect(ADDR_RETRY_COUNT, 32'h0, "RETRY_COUNT after a short core reset");
+      check_profile_field(1, COUNT_FIELD, '0);
+      load_profile(1, layouts[1], 4);
+      write_ctrl(CTRL_ENABLE);
+    end
+    wait_departed(departed_total + 100, 20000);
+    feeding = 1'b0;
+    wait_drain(20000);
+    check_counters("after short core resets");
+  endtask
+
   task run_reset_core();
     logic [31:0] value;
     logic [15:0] probes[$];
@@ -1921,6 +2016,7 @@ class mae_array_bench;
     end
     wait_drain(20000);
     check_counters("after profile 5 without entry 2");
+    reset_pulses();
   endtask
 
   // APB RESET
