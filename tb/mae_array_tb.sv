@@ -2442,6 +2442,40 @@ class mae_array_bench;
     end
   endfunction
 
+  // Core resets of two to four rising clk edges while every tile runs lookups, each followed by the
+  // profile reload and traffic that the scoreboard checks. Profiles 0 to 3 take random layouts with
+  // one to four lookups.
+  task lookup_traffic_resets(logic [7:0] tables[$]);
+    entry_t layout[LOOKUPS];
+    real starts[6];
+    real widths[6];
+    starts = '{0.3, 0.8, 0.2, 0.4, 0.3, 0.8};
+    widths = '{1.9, 2.0, 2.5, 2.35, 3.3, 3.9};
+    for (int p = 0; p < LOOKUPS; p++) begin
+      random_layout(tables, layout);
+      load_profile(p, layout, p + 1);
+    end
+    feed_profiles = '{0, 1, 2, 3};
+    feed_hit_percent = 75;
+    parser_idle_percent = 0;
+    deparser_ready_percent = 100;
+    feeding = 1'b1;
+    fork
+      feeder();
+    join_none
+    foreach (widths[i]) begin
+      wait_departed(departed_total + 100, 20000);
+      pulse_core_reset(starts[i], widths[i], 1'b0);
+      wait_core_ready();
+      for (int p = 0; p < LOOKUPS; p++) load_profile(p, layouts[p], p + 1);
+      write_ctrl(CTRL_ENABLE);
+    end
+    wait_departed(departed_total + 150, 20000);
+    feeding = 1'b0;
+    wait_drain(20000);
+    check_counters("after core resets in lookup traffic");
+  endtask
+
   task run_random();
     logic [7:0] tables[$];
     entry_t layout[LOOKUPS];
@@ -2476,6 +2510,7 @@ class mae_array_bench;
     feeding = 1'b0;
     wait_drain(20000);
     check_counters("after random profiles");
+    lookup_traffic_resets(tables);
 
     // Merge sweep: single-lookup profiles 0-6 take every merge offset with a full mask, then
     // random offsets and masks. Profile p keys on byte 0 in key byte p, and has a table whose
