@@ -485,10 +485,16 @@ Core reset alone
 Each tile registers its reset once more, so the tiles and stage 2 leave
 reset at the same edge, and the ingress and dispatcher one edge later. A tile
 returns a registered ``dsp_ready``, and the dispatcher registers that bit
-again and sends nothing to a tile before it has seen it. ``prs_ready`` and
-``dps_valid`` are each ANDed with a reset synchronizer of their own, placed
-beside the port, so they fall as soon as ``rst_n`` asserts without a path
-from the release pipeline across the die.
+again and sends nothing to a tile before it has seen it.
+
+``prs_ready`` and ``dps_valid`` are each ANDed with a reset gate of their
+own beside the port, a chain of flops that ``rst_n`` clears at once. They
+therefore fall as soon as ``rst_n`` asserts, without a path from the release
+pipeline across the die. The gate releases at the last ``clk`` edge at which
+the pipeline resets the logic behind the port, which is the fifth edge after
+``rst_n`` rises at the parser port (stage 3) and the fourth at the deparser
+port (stage 2). Each port stays closed until the logic behind it has been
+reset, for a reset of any width, including a pulse with no clock edge inside.
 
 A core reset drops all packets in flight. It clears the threads, the chains,
 the reorder valid bits, the sequence counters and the credits, and the credit

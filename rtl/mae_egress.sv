@@ -24,9 +24,13 @@ module mae_egress import mae_pkg::*; (
   logic                   port_reset_n;
 
   // PORT RESET
-  // A synchronizer of its own beside the deparser port, so that dps_valid falls as soon as rst_n asserts
-  // without a path from the release pipeline across the die.
-  mae_reset_sync u_port_reset_sync (
+  // A reset gate of its own beside the deparser port, so that dps_valid falls as soon as rst_n asserts
+  // without a path from the release pipeline across the die. It releases at the fourth clock edge after
+  // rst_n rises (the core synchronizer and two pipeline stages), the last edge at which stage 2 resets
+  // this block, so the output register has been cleared before the gate opens.
+  mae_reset_sync #(
+    .STAGES(4)
+  ) u_port_reset_sync (
     .clk(clk),
     .reset_in_n(rst_n),
     .test_mode(test_mode),

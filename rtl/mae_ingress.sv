@@ -28,9 +28,13 @@ module mae_ingress import mae_pkg::*; (
   logic                   port_reset_n;
 
   // PORT RESET
-  // A synchronizer of its own beside the parser port, so that prs_ready falls as soon as rst_n asserts
-  // without a path from the release pipeline across the die.
-  mae_reset_sync u_port_reset_sync (
+  // A reset gate of its own beside the parser port, so that prs_ready falls as soon as rst_n asserts
+  // without a path from the release pipeline across the die. It releases at the fifth clock edge after
+  // rst_n rises (the core synchronizer and three pipeline stages), the last edge at which stage 3 resets
+  // this block, so ready has been cleared before the gate opens whatever the width of the reset pulse.
+  mae_reset_sync #(
+    .STAGES(5)
+  ) u_port_reset_sync (
     .clk(clk),
     .reset_in_n(rst_n),
     .test_mode(test_mode),

@@ -1,25 +1,24 @@
-// Reset synchronizer: asserts at once, releases after two clock edges.
-module mae_reset_sync (
+// Reset synchronizer: asserts at once, releases after STAGES clock edges.
+module mae_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic reset_in_n,
   input  logic test_mode,
   output logic reset_out_n
 );
 
-  logic first_stage;
-  logic second_stage;
+  logic [STAGES-1:0] stage;
 
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
+      stage <= '0;
     end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
+      stage <= {stage[STAGES-2:0], 1'b1};
     end
   end
 
   // Held inactive in test mode so that scan shift never resets the flops it loads.
-  assign reset_out_n = second_stage | test_mode;
+  assign reset_out_n = stage[STAGES-1] | test_mode;
 
 endmodule
