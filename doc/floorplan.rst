@@ -196,7 +196,7 @@ Keepouts and channels
   and the placed top had 8,018 of its 12,035 region cells outside (*Top on
   the signed tile's views*, section Regions). With a group of each region's
   cells, which the placers read, global placement diverged (GPL-0305).
-- The two flops of the egress's own reset synchronizer are fixed in the row
+- The four flops of the egress's own reset gate are fixed in the row
   in front of ``dps_valid``, 3 um inside the east edge, before global
   placement. Placed freely, they joined the other ``rst_n`` loads in the die's
   west half, and the gate that forms ``dps_valid`` from them followed, so the

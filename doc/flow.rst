@@ -75,7 +75,7 @@ twin has only a QN output. A plain flop stores its register's value, with the in
 ABC folds it into the fanout where it can. With the inversion at D the tile had 3,730 fewer cells and 185
 um² less area, but its flops held the inverse of their registers, which sign-off's rtl check can't pair
 (*Tile fourth pass*). Registers named in ``synth_keep_registers`` are split into single-bit flops and
-kept, so that the reset flop beside each tile and each port's reset synchronizer stay apart.
+kept, so that the reset flop beside each tile and each port's reset gate stay apart.
 ``DFFHQx4`` has no scan twin and is never used. Adders are not mapped to
 the kit's full and half adders, and ABC maps the whole netlist once for a 1000 ps target. SLVT is left
 out of synthesis and placement. It may be enabled for repair (``slvt_allowed``) and must stay under 25%

@@ -66,11 +66,11 @@ if {$members == 0} {
 puts [format "APB strip: %.2f um high, %d cells" [ord::dbu_to_microns [expr {$strip_top - [$core yMin]}]] $members]
 
 # DEPARSER PORT RESET
-# The egress's own reset synchronizer is fixed in front of the deparser pins. Left free, it went to the rst_n
+# The egress's own reset gate is fixed in front of the deparser pins. Left free, its flops went to the rst_n
 # net's other loads at the die's west half, and the gate that forms dps_valid from it and the output
 # register followed: dps_valid then crossed the die twice and missed its budget by 45 ps. A region of a few
-# rows for it made global placement diverge (GPL-0304), so the two flops are placed here, side by side in
-# the row in front of dps_valid, on the first free sites west of the pin keep-out.
+# rows for it made global placement diverge (GPL-0304), so its flops are placed here, side by side in the
+# row in front of dps_valid, on the first free sites west of the pin keep-out.
 set pin_box [lindex [[lindex [[$block findBTerm dps_valid] getBPins] 0] getBoxes] 0]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set sync_row ""
@@ -89,8 +89,8 @@ foreach inst [$block getInsts] {
     lappend sync_flops $inst
   }
 }
-if {[llength $sync_flops] != 2} {
-  error "expected the 2 flops of the deparser port's reset synchronizer, found [llength $sync_flops]"
+if {[llength $sync_flops] == 0} {
+  error "no flops of the deparser port's reset gate"
 }
 set row_box [$sync_row getBBox]
 set site_width [[$sync_row getSite] getWidth]
@@ -120,5 +120,5 @@ foreach inst $sync_flops {
   $inst setPlacementStatus FIRM
   set x [expr {$x + [[$inst getMaster] getWidth]}]
 }
-puts [format "deparser port reset: 2 flops fixed at %.2f um east, %.2f um north" \
+puts [format "deparser port reset: %d flops fixed at %.2f um east, %.2f um north" [llength $sync_flops] \
   [ord::dbu_to_microns [lindex [[lindex $sync_flops 0] getLocation] 0]] [ord::dbu_to_microns $row_y]]

@@ -33,7 +33,7 @@ set max_routing_layer M7
 # SYNTHESIS
 # The banks and the APB slave keep their hierarchy, so that their cells can be held in their regions by name.
 set synth_keep_modules {mae_bank mae_apb_slave}
-# The reset flops of each tile and each port's reset synchronizer are equal in function, and merged they drove
+# The reset flops of each tile and the first stages of the ports' reset gates are equal in function, and merged they drove
 # all eight tiles from one flop and the parser's ready from the egress at the east edge.
 set synth_keep_registers {mae_reset_ctrl mae_reset_sync}
 
