@@ -25,8 +25,10 @@ The bench sees only the top ports. These checks are active in every run:
 - Each vector on the deparser port must equal one of the outcomes that the
   reference model allows, and vectors must leave in acceptance order.
 - ``prs_ready`` and ``dps_valid`` are 0 at once after ``rst_n`` falls and
-  while it is low. No transfer is accepted and ``prs_ready`` stays 0 while
-  ``CTRL.enable`` is 0.
+  while it is low, and both are 0 when it rises. No transfer is accepted and
+  ``prs_ready`` stays 0 while ``CTRL.enable`` is 0, checked at every change
+  of ``prs_ready`` and not only at clock edges.
+- No vector of a packet that a core reset dropped leaves after the reset.
 - ``dps_valid`` and ``dps_data`` hold while the deparser stalls.
 - No more than 134 packets are accepted and not delivered (the window of
   128, two ingress registers, two egress registers, a drain read in flight
@@ -42,7 +44,11 @@ The bench sees only the top ports. These checks are active in every run:
 The tile's RTL adds assertions, which fail a run in the same way: one
 response per request at exactly ``ROUND_TRIP`` - 1 cycles, at most one
 lookup outstanding per thread, no response to a free or finished thread, and
-a free thread for every dispatch. The command executor adds one more,
+a free thread for every dispatch. The checks that look back over
+``ROUND_TRIP`` - 1 cycles are off for ``ROUND_TRIP`` edges after each tile
+reset, so nothing checks response timing in those first cycles. Verilator
+evaluates the assertions without ``--assert``, and a failure stops the run
+at ``$stop`` with no BENCH PASS line. The command executor adds one more,
 ``read_select_held``: the bank read select does not change in the cycle in
 which the result takes the read data, which is the proof of the multicycle
 path from the select to the result. The runs that read buckets back evaluate
@@ -99,7 +105,13 @@ Runs
        parser waiting. Profile 5, loaded before both resets, is then written
        again except entry 2, and 24 packets check that the entry reads 0
        (table ID 0, every key byte from byte 0) while their keys would hit
-       under the old entry.
+       under the old entry. Nine short ``rst_n`` pulses follow in full
+       traffic, with a vector waiting at the deparser: four with no rising
+       ``clk`` edge inside (0.3 to 0.8 periods) and five with one (0.4 to
+       1.6 periods), each change at least 0.1 period from every clock edge.
+       After each pulse the ports must stay closed until ``CTRL.enable`` is
+       written again, and CTRL, the counters and the profile 1 count must
+       read 0.
    * - reset_apb
      - APB resets in mid-traffic with an access in the first cycle after
        each, then APB resets at six points of a bucket commit. The bucket must
@@ -124,7 +136,10 @@ Runs
        stalls, with ``CTRL.enable`` cleared and set again mid-run. A merge
        sweep then runs single-lookup profiles over every merge offset and
        random masks, keyed on byte 0, light in some rounds and with every
-       lookup on bank 5 in others.
+       lookup on bank 5 in others. Six core resets with two, three or four
+       rising ``clk`` edges inside (1.9 to 3.9 periods) then cut traffic of
+       one to four lookups a packet in every tile, with the tile's assertions
+       on, and each is followed by traffic that the scoreboard checks.
    * - fields
      - Profile 0 is loaded first with three lookups, and the other seven
        profiles follow with their counts written before their entries. Each
@@ -456,7 +471,13 @@ Not verified yet
 ================
 
 - Spare round-trip stages. Both are 0 in ``mae_pkg``, and sign-off's bench
-  runs only that build.
+  runs only that build. A build with both spares and ``THREADS_PER_ENGINE``
+  5, from an edited copy of the package, passed eleven of the twelve runs.
+  contention failed, since its timed bank races assume the default round trip
+  and thread count (on this RTL and on the one before the port gates).
+- Short core resets at other clock periods and ``apb_clk`` phases. The
+  pulses of reset_core and random are placed in ``clk`` periods of 1 ns, and
+  each run has one ``apb_clk`` phase.
 - The 8-cycle bound on handshake accesses and the 8-cycle lag of counter
   reads. The bench waits up to 1,000 ``apb_clk`` cycles for an access and
   reads counters 40 cycles after a phase.
