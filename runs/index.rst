@@ -614,3 +614,14 @@ and DRC are judged only once the tree and the routes exist.
      - not routed
      - 57,189 cells, 52.00%
      - *Top final repair*, section Final repair on read-back parasitics
+   * - short core reset, bench on the RTL before and after the port gates
+     - both
+     - 316ed0a RTL with the bench of dd347eb; 841107e
+     - RTL bench, twelve runs: reset_core and random fail before, all pass after
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Short core reset*
