@@ -45,8 +45,11 @@ The tile's RTL adds assertions, which fail a run in the same way: one
 response per request at exactly ``ROUND_TRIP`` - 1 cycles, at most one
 lookup outstanding per thread, no response to a free or finished thread, and
 a free thread for every dispatch. The checks that look back over
-``ROUND_TRIP`` - 1 cycles are off for ``ROUND_TRIP`` edges after each tile
-reset, so nothing checks response timing in those first cycles. Verilator
+``ROUND_TRIP`` - 1 cycles hold only where the tile's reset has read high at
+the last ``ROUND_TRIP`` edges, so nothing checks response timing in the first
+cycles after a reset. With the response delay of ``response_latency`` off by
+one they fail ten of the twelve runs (``signoff run --only design,bench`` on
+a damaged copy of the RTL, not committed). Verilator
 evaluates the assertions without ``--assert``, and a failure stops the run
 at ``$stop`` with no BENCH PASS line. The command executor adds one more,
 ``read_select_held``: the bank read select does not change in the cycle in

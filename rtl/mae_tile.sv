@@ -251,13 +251,10 @@ module mae_tile
   // They are armed once the tile's reset register has read low at ARM_CYCLES edges in a row, and stay armed.
   // From random start states the array's reset path to this register (the synchronizer's second stage and
   // the tile's own flop) gives at most three arbitrary values before the reset arrives, while the array's
-  // registers that feed the tile are still arbitrary. After every reset they also wait until reset_n has
-  // read high at RESPONSE_DELAY + 1 edges, so that no look-back reaches a request from before the reset,
-  // whose response the reset dropped. The extra edge keeps that true whether the disable condition is read
-  // before or after the edge's updates. The counters and flag have initial values and feed only the assertions,
-  // which synthesis leaves out.
+  // registers that feed the tile are still arbitrary; the gate-level runs of the array failed here at the
+  // second clock edge when the checks followed reset_n alone. The counter and flag have initial values and
+  // feed only the assertions, which synthesis leaves out.
   localparam int ARM_CYCLES = ROUND_TRIP + 1;
-  localparam int RESPONSE_DELAY = ROUND_TRIP - 1;
   logic [3:0] reset_low_cycles = '0;
   logic checks_armed = 1'b0;
   always_ff @(posedge clk) begin
@@ -271,27 +268,24 @@ module mae_tile
     end
   end
 
-  logic [3:0] reset_high_cycles = '0;
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      reset_high_cycles <= '0;
-    end else if (reset_high_cycles != 4'(RESPONSE_DELAY + 1)) begin
-      reset_high_cycles <= reset_high_cycles + 4'd1;
-    end
-  end
+  localparam int RESPONSE_DELAY = ROUND_TRIP - 1;
 
-  logic history_clear;
-  assign history_clear = checks_armed && reset_high_cycles == 4'(RESPONSE_DELAY + 1);
+  // The look-back checks hold only where reset_n has read high at the last ROUND_TRIP edges. After a shorter
+  // reset a look-back would reach a request from before it, whose response the reset dropped. The history
+  // is a let over $past, since logic of its own would move the names that synthesis gives the tile's nets.
+  let reset_history = $past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4)
+    && $past(reset_n, 5) && (ROUND_TRIP < 6 || $past(reset_n, 6)) && (ROUND_TRIP < 7 || $past(reset_n, 7));
 
-  response_latency : assert property (@(posedge clk) disable iff (!reset_n || !history_clear)
-    !$past(req_valid, RESPONSE_DELAY) || (rsp_valid && rsp_thread == $past(req_thread, RESPONSE_DELAY)));
+  response_latency : assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
+    !reset_history || !$past(req_valid, RESPONSE_DELAY)
+    || (rsp_valid && rsp_thread == $past(req_thread, RESPONSE_DELAY)));
 
-  response_requested : assert property (@(posedge clk) disable iff (!reset_n || !history_clear)
-    !rsp_valid || $past(req_valid, RESPONSE_DELAY));
+  response_requested : assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
+    !reset_history || !rsp_valid || $past(req_valid, RESPONSE_DELAY));
 
   for (genvar k = 1; k <= RESPONSE_DELAY; k++) begin : g_single_lookup
-    single_lookup : assert property (@(posedge clk) disable iff (!reset_n || !history_clear)
-      !(req_valid && $past(req_valid, k) && $past(req_thread, k) == req_thread));
+    single_lookup : assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
+      !reset_history || !(req_valid && $past(req_valid, k) && $past(req_thread, k) == req_thread));
   end
 
   response_expected : assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)

@@ -30,8 +30,14 @@ Fix
   inside, the pipeline resets that logic earlier and the gate still releases at the same edge after the
   rise. If the gate's first flop resolves one edge earlier than the core synchronizer's, the gate opens at
   the first edge at which the logic is reset, which clears ``ready`` and the output register at that edge.
-- The tile's look-back properties wait until ``reset_n`` has read high at ``ROUND_TRIP`` edges after
-  every reset. The other assertions of the RTL were read: ``read_select_held`` looks back one cycle at a
+- The tile's look-back properties hold only where ``reset_n`` has read high at the last ``ROUND_TRIP``
+  edges, written as a ``let`` over ``$past`` (the final form, in the commit after 841107e). The first form
+  of 841107e used a counter of its own, and although synthesis leaves it out with the assertions, the
+  tile's synthesized netlist came out with other internal net names, and its global route on that
+  netlist ended with 103 overflowing gcells at the pin edge, over the 40 that the tile allows, where the
+  signed tile had about 30. With the ``let`` the netlist equals the one before the change, byte for byte.
+  With the response delay of ``response_latency`` off by one, the guarded checks still fail ten of the
+  twelve runs. The other assertions of the RTL were read: ``read_select_held`` looks back one cycle at a
   register that the reset clears, and ``free_thread_available`` and ``response_expected`` do not look
   back, so they stay as they were.
 - The deparser gate's four flops are fixed in front of ``dps_valid`` as the two synchronizer flops were
