@@ -2442,6 +2442,56 @@ class mae_array_bench;
     end
   endfunction
 
+  // CLEARED MASK BITS
+  function bit is_key_byte(entry_t value, int position);
+    for (int j = 0; j < KEY_BYTES; j++) if (key_offset(value, j) == position) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // New actions for a bucket of two ways, with no action byte equal to a key byte of its way, so
+  // that a merge through a cleared mask bit onto a key byte changes it.
+  task rewrite_actions_apart_from_keys(int index);
+    bucket_t word;
+    tag_t tag;
+    action_t actions[2];
+    bit clash;
+    word = model.bucket[index];
+    for (int way = 0; way < 2; way++) begin
+      tag = way_tag(word, way);
+      for (int i = 0; i < 8; i++) begin
+        do begin
+          actions[way][8 * i +: 8] = 8'(content.next());
+          clash = 1'b0;
+          for (int j = 0; j < KEY_BYTES; j++) if (actions[way][8 * i +: 8] == tag[8 * j +: 8]) clash = 1'b1;
+        end while (clash);
+      end
+    end
+    write_bucket(index, make_bucket(way_tag(word, 0), actions[0], way_tag(word, 1), actions[1]));
+  endtask
+
+  // One hit for each tile. Every byte under a cleared mask bit that no key byte fixes is set to the
+  // complement of its action byte, so a write through any cleared bit changes the vector.
+  task push_cleared_bit_packets(int profile);
+    vector_t packet;
+    entry_t value;
+    tag_t tag;
+    action_t action;
+    int position;
+    value = layouts[profile][0];
+    for (int n = 0; n < TILES; n++) begin
+      if (!make_packet(profile, 1, 100, -1, packet)) fail($sformatf("stimulus fault: no hit for profile %0d", profile));
+      tag = extract_tag(packet, value);
+      if (!compare(model.bucket[bucket_index(tag)], tag, action)) begin
+        fail($sformatf("stimulus fault: profile %0d misses", profile));
+      end
+      for (int i = 0; i < 8; i++) begin
+        position = (merge_offset_of(value) + i) % VECTOR_BYTES;
+        if (!mask_of(value)[i] && !is_key_byte(value, position)) packet[8 * position +: 8] = ~action[8 * i +: 8];
+      end
+      source.push_back(packet);
+    end
+  endtask
+
   // Core resets of two to four rising clk edges while every tile runs lookups, each followed by the
   // profile reload and traffic that the scoreboard checks. Profiles 0 to 3 take random layouts with
   // one to four lookups.
@@ -2482,6 +2532,8 @@ class mae_array_bench;
     int profiles[$];
     tag_t tags[2];
     int index;
+    int sweep_buckets[KEY_BYTES];
+    int setting;
     run_limit_ns = 80000.0;
     start_run();
     tables = '{8'h21, 8'h42, 8'h84, 8'h18, 8'h7E};
@@ -2530,6 +2582,7 @@ class mae_array_bench;
       tags[1] = tags[0] ^ neutral_pair(p < 5 ? 8 * p + 7 : 8 * p - 4);
       write_bucket(index, make_bucket(tags[0], content.next(), tags[1], content.next()));
       mark_populated(index);
+      sweep_buckets[p] = index;
     end
     refresh_entries();
     write_ctrl(CTRL_ENABLE);
@@ -2552,6 +2605,28 @@ class mae_array_bench;
       wait_drain(20000);
     end
     check_counters("after the merge sweep");
+
+    // Cleared-bit rounds: every merge offset with masks 55 and AA, seven settings a round, so that
+    // each mask bit at each offset is clear in one hit and set in another. Each block of one packet
+    // a tile starts on the empty array behind zero to three laps of four-lookup leads, one a tile
+    // per lap. A lead holds its thread for over 32 cycles and the laps come 8 cycles apart, so the
+    // block takes thread round mod 4 in every tile.
+    foreach (sweep_buckets[p]) rewrite_actions_apart_from_keys(sweep_buckets[p]);
+    parser_idle_percent = 0;
+    for (int round = 0; round < 10; round++) begin
+      for (int p = 0; p < KEY_BYTES; p++) begin
+        setting = (KEY_BYTES * round + p) % 64;
+        layout[0] = region_entry(p % LOOKUPS, 8'hB0 + 8'(p), 1'b1, setting / 2, setting % 2 == 0 ? 8'h55 : 8'hAA);
+        layout[0][5 * p +: 5] = 5'd0;
+        write_profile_field(p, 0, layout[0]);
+      end
+      for (int p = 0; p < KEY_BYTES; p++) begin
+        push_packets((round % 4) * TILES, '{7}, 90, -1);
+        push_cleared_bit_packets(p);
+        wait_drain(20000);
+      end
+    end
+    check_counters("after the cleared-bit rounds");
   endtask
 
   // RUN SELECTION
