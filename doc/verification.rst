@@ -143,6 +143,11 @@ Runs
        rising ``clk`` edges inside (1.9 to 3.9 periods) then cut traffic of
        one to four lookups a packet in every tile, with the tile's assertions
        on, and each is followed by traffic that the scoreboard checks.
+       Ten rounds then take merge offsets 0 to 31 with masks 0x55 and 0xAA,
+       every packet a hit, so that each mask bit at each offset is clear in
+       one hit and set in another. A cleared bit points at a byte that holds
+       the complement of the action byte, and each block lands on one of
+       threads 0 to 3 of every tile.
    * - fields
      - Profile 0 is loaded first with three lookups, and the other seven
        profiles follow with their counts written before their entries. Each
@@ -421,6 +426,13 @@ with that race added). The earlier survivors stand as follows.
   retry instead of two. With the one-cycle flag, the late retry
   competes as fresh and loses to tile 5, and its next attempt 8 cycles
   later beats the second lookup of tile 5 on bank 2, which gives three.
+- Merge offset 23 with mask bit 5 stuck at 1 (``mae_merge``), now caught by
+  the cleared-bit rounds of random. It writes action byte 5 into vector byte
+  28 whatever the mask, in every thread. The random masks of the merge sweep
+  caught it only when a draw gave that offset with bit 5 clear, and the
+  short core resets added before the sweep moved the draws. The rounds clear
+  every mask bit at every offset on threads 0 to 3. A mask bit stuck at 1
+  for one of threads 4 to 7 alone is left to the random traffic.
 
 
 Results
