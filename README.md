@@ -31,8 +31,8 @@ Timing is at SS (0.63 V, 100 C) with 5% derates unless a row says otherwise.
 | sustained lookups, four a packet | 2,000 per 1,000 cycles | 2,666 | bench run workload, same run |
 | bank reads a cycle, power virus | 8 | 8.00 | bench run virus, same run |
 | lookup round trip | at most 7 cycles | 5 (E0 to E5) | tile latency assertions in every bench run |
-| coverage of lines and branches | 90% | tile 100% and 100%, top 100% and 99.5% | tile: same run; top: `signoff run --only design,bench,coverage,mutants` on 5379781 with the completion turns case |
-| mutants caught | 26 of 30, 14 of 20 in control logic | tile 30 and 20; top 29 and 20 | same runs |
+| coverage of lines and branches | 90% | tile 100% and 100%, top 100% and 99.5% | `signoff run --only lock,design,bench,mutants,coverage` at each level on f2132c4, with the short core reset cases |
+| mutants caught | 26 of 30, 14 of 20 in control logic | tile 30 and 20; top 29 and 20 (the survivor is the equivalent retry increment mutant) | same runs |
 | tile cells | about 26,000 | 29,351 (synthesis, flops holding the RTL values) | *Tile fourth pass*, 6086d13 |
 | top cells | 41,000 planned from the function (sign-off size limit 57,000) | 40,688 (synthesis) | *Top second pass*, 6086d13 |
 | SLVT share | at most 25% of cells | 0% at both levels | stage reports |
