@@ -625,3 +625,14 @@ and DRC are judged only once the tree and the routes exist.
      - --
      - --
      - *Short core reset*
+   * - top region packing probe (regions packed after global placement)
+     - ``mae_array``
+     - 9eb9c5d with the packing step, on the tile's tree-stage views
+     - detailed placement (stage scripts by hand, eight threads); stopped
+     - -777.1
+     - -249,544.7
+     - not judged
+     - not routed
+     - not routed
+     - 55,919 cells
+     - *Top region packing probe*
