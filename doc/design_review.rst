@@ -3,8 +3,8 @@ Design review
 =============
 
 The plan was reviewed before design work (rows 1 to 12), and the fixed plan a
-second time (rows a to d). Rows e and f are faults of the plan that the
-physical runs showed. Each row is a fault shown with a concrete case,
+second time (rows a to d). Rows e to h are faults of the plan that the
+physical runs showed, and row i one that the bench showed. Each row is a fault shown with a concrete case,
 with its fix and the run that covers it. The fixes are in the specification
 (*Waxwing match-action engine array*) and in *Interface*, and the runs are
 described in *Verification*.
@@ -259,3 +259,20 @@ A covering run that does not exist yet says so.
        went from 165 and 175 to 28 and 37, and the route's one overflowing
        gcell lies inside bank 5's footprint instead; open until the route
        has none.
+   * - i
+     - An ``rst_n`` pulse with no ``clk`` edge inside releases the parser
+       and deparser port gates at the second edge after it rises, while the
+       release pipeline resets the egress at the third and fourth edges and
+       the ingress at the fourth and fifth. ``prs_ready`` opens with
+       ``CTRL.enable`` cleared, transfers are lost, and a vector from before
+       the reset leaves. The tile's look-back assertions fire after a reset
+       of two edges in traffic.
+     - serious
+     - Each port gate releases at the last edge at which the pipeline
+       resets the logic behind its port (five flops at the parser port, four
+       at the deparser port, all cleared by ``rst_n``). The tile's look-back
+       checks hold only where its reset has read high at the last
+       ``ROUND_TRIP`` edges.
+     - *Short core reset*: nine pulses of reset_core and six traffic resets
+       of random fail before the fix and pass after it (RTL bench). Not run
+       on the netlists yet.
