@@ -11,9 +11,10 @@ described in *Verification*.
 
 Where the fixes stand on the RTL:
 
-- Sign-off's bench passes all eleven testbench runs, coverage passes, and
-  mutants pass with four survivors (``signoff run --only
-  design,bench,coverage,mutants`` on the RTL).
+- Sign-off's bench passes all twelve testbench runs, coverage passes, and
+  mutants pass, with one survivor at the top, the equivalent retry
+  increment mutant (``signoff run --only lock,design,bench,mutants,coverage``
+  at each level on commit f2132c4).
 - In that sign-off run, workload measures 2,666 lookups per 1,000 cycles
   against the goal of 2,000, and virus 8.00 bank reads per cycle.
 - The spine and reorder buffer models pass (``make model``, results in
