@@ -80,7 +80,19 @@ route, read its parasitics back from a SPEF over the placement estimate, and rep
      - 158
      - -52.3 ps
 
-The second full route routes every changed net either way.
+The second full route routes every changed net either way. Built into the global-route stage and run
+on the trial's tree-stage database (eight threads), the read-back repair gave the same first repair,
+but the next step, the clock taps' first incremental route, stopped OpenROAD::
+
+    clock feeds read back: 40 feeds, 0 taps without a feed of their own
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     3# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*) in /usr/local/bin/openroad.bin
+     8# grt::GlobalRouter::endIncremental(bool) in /usr/local/bin/openroad.bin
+
+The repair had added 643 buffers whose nets no route held when the incremental route began. The change
+was taken out again. It would need the repaired nets routed before the taps' routes, which costs a full
+route of its own, about 16 minutes.
 
 Overflow probe
 --------------
