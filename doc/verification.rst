@@ -48,8 +48,8 @@ a free thread for every dispatch. The checks that look back over
 ``ROUND_TRIP`` - 1 cycles hold only where the tile's reset has read high at
 the last ``ROUND_TRIP`` edges, so nothing checks response timing in the first
 cycles after a reset. With the response delay of ``response_latency`` off by
-one they fail ten of the twelve runs (``signoff run --only design,bench`` on
-a damaged copy of the RTL, not committed). Verilator
+one they fail all twelve runs (``signoff run --only design,bench`` on a
+damaged copy of the RTL, not committed). Verilator
 evaluates the assertions without ``--assert``, and a failure stops the run
 at ``$stop`` with no BENCH PASS line. The command executor adds one more,
 ``read_select_held``: the bank read select does not change in the cycle in
@@ -57,7 +57,10 @@ which the result takes the read data, which is the proof of the multicycle
 path from the select to the result. The runs that read buckets back evaluate
 it. With the select inverted at the step cycle it fails the apb, reset_core,
 reset_apb and reset_both runs (``signoff run --only design,bench`` on a
-damaged copy of the RTL, not committed).
+damaged copy of the RTL, not committed). That run was made when the
+property was written as an implication (``read_wait |-> $stable(read_bank)``),
+which Icarus cannot parse. It is now the equal boolean form, and the damaged
+run has not been repeated on it.
 
 Runs
 ----

@@ -200,6 +200,6 @@ module mae_command_executor import mae_pkg::*; (
   // The read select changes only at a start, and the result takes the read data two edges later, so the
   // path from the select to the result has two cycles (a multicycle path in the functional constraints).
   read_select_held : assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
-    read_wait |-> $stable(read_bank));
+    !read_wait || $stable(read_bank));
 
 endmodule

@@ -272,20 +272,24 @@ module mae_tile
 
   // The look-back checks hold only where reset_n has read high at the last ROUND_TRIP edges. After a shorter
   // reset a look-back would reach a request from before it, whose response the reset dropped. The history
-  // is a let over $past, since logic of its own would move the names that synthesis gives the tile's nets.
-  let reset_history = $past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4)
-    && $past(reset_n, 5) && (ROUND_TRIP < 6 || $past(reset_n, 6)) && (ROUND_TRIP < 7 || $past(reset_n, 7));
-
+  // is written out in each property over $past: logic of its own would move the names that synthesis gives
+  // the tile's nets, and Icarus has no let.
   response_latency : assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
-    !reset_history || !$past(req_valid, RESPONSE_DELAY)
+    !($past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4) && $past(reset_n, 5)
+      && (ROUND_TRIP < 6 || $past(reset_n, 6)) && (ROUND_TRIP < 7 || $past(reset_n, 7)))
+    || !$past(req_valid, RESPONSE_DELAY)
     || (rsp_valid && rsp_thread == $past(req_thread, RESPONSE_DELAY)));
 
   response_requested : assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
-    !reset_history || !rsp_valid || $past(req_valid, RESPONSE_DELAY));
+    !($past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4) && $past(reset_n, 5)
+      && (ROUND_TRIP < 6 || $past(reset_n, 6)) && (ROUND_TRIP < 7 || $past(reset_n, 7)))
+    || !rsp_valid || $past(req_valid, RESPONSE_DELAY));
 
   for (genvar k = 1; k <= RESPONSE_DELAY; k++) begin : g_single_lookup
     single_lookup : assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
-      !reset_history || !(req_valid && $past(req_valid, k) && $past(req_thread, k) == req_thread));
+      !($past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4) && $past(reset_n, 5)
+        && (ROUND_TRIP < 6 || $past(reset_n, 6)) && (ROUND_TRIP < 7 || $past(reset_n, 7)))
+      || !(req_valid && $past(req_valid, k) && $past(req_thread, k) == req_thread));
   end
 
   response_expected : assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)

@@ -31,13 +31,17 @@ Fix
   rise. If the gate's first flop resolves one edge earlier than the core synchronizer's, the gate opens at
   the first edge at which the logic is reset, which clears ``ready`` and the output register at that edge.
 - The tile's look-back properties hold only where ``reset_n`` has read high at the last ``ROUND_TRIP``
-  edges, written as a ``let`` over ``$past`` (the final form, in the commit after 841107e). The first form
-  of 841107e used a counter of its own, and although synthesis leaves it out with the assertions, the
-  tile's synthesized netlist came out with other internal net names, and its global route on that
-  netlist ended with 103 overflowing gcells at the pin edge, over the 40 that the tile allows, where the
-  signed tile had about 30. With the ``let`` the netlist equals the one before the change, byte for byte.
-  With the response delay of ``response_latency`` off by one, the guarded checks still fail ten of the
-  twelve runs. The other assertions of the RTL were read: ``read_select_held`` looks back one cycle at a
+  edges, written out in each property as ``$past`` terms. The first form (841107e) used a counter of its
+  own, and although synthesis leaves it out with the assertions, the tile's synthesized netlist came out
+  with other internal net names, and its global route on that netlist ended with 103 overflowing gcells
+  at the pin edge, over the 40 that the tile allows, where the signed tile had about 30. The second form,
+  a ``let`` (547271e), kept the netlist but Icarus has no ``let``, so the four-state simulation of the RTL
+  did not compile. With the terms written out, the tile's synthesized netlist equals the one before the
+  change byte for byte, both levels' four-state RTL runs pass, and with the response delay of
+  ``response_latency`` off by one the guarded checks fail all twelve runs.
+- ``read_select_held`` in the command executor is written as a boolean instead of an implication, which
+  Icarus could not parse either: the top's four-state RTL run had not compiled since that assertion came
+  in (commit 1997ae9). The other assertions of the RTL were read: ``read_select_held`` looks back one cycle at a
   register that the reset clears, and ``free_thread_available`` and ``response_expected`` do not look
   back, so they stay as they were.
 - The deparser gate's four flops are fixed in front of ``dps_valid`` as the two synchronizer flops were
