@@ -636,3 +636,25 @@ and DRC are judged only once the tree and the routes exist.
      - not routed
      - 55,919 cells
      - *Top region packing probe*
+   * - tile rebuilt by ``make`` from an empty build folder, and sign-off
+     - ``mae_tile``
+     - 547271e (netlist of acb692b); sign-off on acb692b
+     - detailed route (0 violations, 42 min at ten threads), two ECO rounds, final, GDS, views; own checks; ``signoff run``: SIGNOFF PASS
+     - +8.8 (sign-off, SS)
+     - 0
+     - +5.2 ps at FF (sign-off)
+     - 4 gcells at global route
+     - 0
+     - 4,748.1
+     - *Short core reset*, section Tile rebuild and sign-off
+   * - top global route on the new reset gates (trial by ``make`` on the tile's tree-stage views)
+     - ``mae_array``
+     - 9eb9c5d
+     - global route (eight threads, 1 h 58 min), stopped on its overflow
+     - +15.2
+     - 0.0
+     - +6.0 ps
+     - 3 gcells
+     - not routed
+     - 56,452 cells, 51.99%
+     - *Top global route on the new reset gates*

@@ -98,6 +98,27 @@ With the assertions off (``+verilator+noassert``) random passed on the old RTL, 
 the second fault. A sweep of widths from 1.7 to 3.9 periods at six positions failed in the default build
 exactly where two edges lay inside.
 
+Tile rebuild and sign-off
+-------------------------
+
+The build folder was empty, so ``make mae_tile`` rebuilt the tile at commit 547271e, whose synthesized
+netlist equals that of acb692b. Global route left 4 overflowing gcells (the tile allows 40), and the
+detailed route reached 0 violations in its fifth iteration (14,270, 3,128, 2,701, 65, 0; 42 min at ten
+threads). The final DEF and netlist are those of the signed fourth pass::
+
+    ce058ca5e89a1921327d25341c385aa0  build/mae_tile/final.def
+    a812c2d078e50099a92252dba0632291  build/mae_tile/final.v
+
+``signoff run signoff/mae_tile.toml -j 8`` on commit acb692b, with the new bench cases, in 12.3 min::
+
+    PASS  gatesim      24 of 24 items passed, 613 s
+    PASS  mutants      2 of 2 items passed, 673 s
+    PASS  ir           2 of 2 items passed, 738 s
+    SIGNOFF PASS mae_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The tile's own checks on that database pass: the scan shift through its four chains, the four-state
+simulation of its RTL and of its final netlist, and the final figures (SLVT 0%, utilization 54.50%).
+
 Not checked
 -----------
 
@@ -105,4 +126,5 @@ Not checked
   fix, but contention fails in it, before and after the fix, since its timed races assume the default
   round trip. The bench cannot select that build.
 - The pulses are placed in periods of a 1 ns ``clk``, with one ``apb_clk`` phase per run.
-- The netlists have not run the new cases yet: the tile and the top are rebuilt from synthesis on this RTL.
+- The tile's netlists ran the new cases in sign-off's gate-level runs. The top's netlists have not: the
+  top has not been rebuilt past global route on this RTL.

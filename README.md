@@ -144,7 +144,7 @@ listed here:
   test, sign-off's gate-level runs of the tile's rebuilt database in the array's bench, which stopped at
   that assertion in all 24 runs from random start states. No logic changed: the counter and flag feed only
   the assertion.
-- commits 841107e and 547271e: the reset gates of the parser and deparser ports release at the fifth and
+- commits 841107e, 547271e and acb692b: the reset gates of the parser and deparser ports release at the fifth and
   fourth `clk` edge after `rst_n` rises instead of the second (five and four flops instead of two each),
   and the tile's look-back assertions hold only where its reset has read high at the last `ROUND_TRIP`
   edges. Reason: failing tests, `rst_n` pulses shorter than the release pipeline in reset_core and random,
