@@ -10,10 +10,10 @@ register file. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with Yosys an
 <img src="runs/mae_array_route.png" width="360" alt="routed top level: tiles north and south, bank pairs and their logic columns on the spine, reorder buffer SRAMs east">
 
 The design is **not signed off**. The tile signs off: its `signoff run` gives SIGNOFF PASS on the fourth
-pass after its second ECO round (commit b16f194), again on its rebuild on a new machine (a6d89b4), and
-its own checks pass. The top does not: its one whole
-`signoff run` was on the first pass, and its current pass has a new clock structure that settles at the
-tree stage but has not been routed yet (see Status).
+pass after its second ECO round (commit b16f194), and again on the current RTL (acb692b), rebuilt from an
+empty build folder to the same final DEF and netlist, and its own checks pass. The top does not: its one
+whole `signoff run` was on the first pass, and on the current RTL it has been built to global route only,
+as a trial on the tile's tree-stage views (see Status).
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ Timing is at SS (0.63 V, 100 C) with 5% derates unless a row says otherwise.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile, sign-off | SIGNOFF PASS | PASS, 28 checks, on the tile rebuilt on a new machine | *Top on the signed tile's views*, Tile sign-off on the rebuilt database, a6d89b4 (first PASS: *Tile fourth pass*, b16f194) |
+| tile, sign-off | SIGNOFF PASS | PASS, 28 checks, on the tile rebuilt from an empty build folder with the short core reset cases | *Short core reset*, Tile rebuild and sign-off, acb692b (first PASS: *Tile fourth pass*, b16f194) |
 | setup and hold, tile, sign-off | no negative slack | setup +8.8 ps at SS, hold +5.2 ps | same run |
 | clocks, tile, sign-off | 60 ps clock slew at TT, port registers within 50 ps of their mean | 34.6 ps, 25.2 ps; mean insertion 260 ps | same run |
 | DRC, LVS, routing, tile | kit rules | pass (LVS by metal trace, the kit has no deck); no antenna rules in the kit | same run |
@@ -54,6 +54,7 @@ Timing is at SS (0.63 V, 100 C) with 5% derates unless a row says otherwise.
 | setup rounds on that route's final database (probe) | setup within about 20 ps | setup +15.0 ps (TNS 0), hold -5.6 ps; overflow not measured again | *Top final repair*, 7d8de6c |
 | hold endpoints buffered after the rounds (probe) | setup within about 20 ps, hold met | setup +15.0 ps (TNS 0), hold +5.7 ps with 22 buffers; overflow not measured again | *Top final repair*, a7428cb |
 | top global route by `make` with setup rounds and hold buffers | no overflow, setup within about 20 ps, hold met | 1 gcell; setup +15.2 ps (TNS 0), hold +6.0 ps: timing met, overflow not yet | *Top final repair*, a7428cb |
+| top global route on the new reset gates, trial on the tile's tree-stage views | no overflow, setup within about 20 ps, hold met | 3 gcells, each over by one track, from the incremental routes after the final repair; setup +15.2 ps (TNS 0), hold +6.0 ps: overflow not yet | *Top global route on the new reset gates*, 9eb9c5d |
 | top, sign-off | SIGNOFF PASS | first pass only: slack, clocks, electrical, IR drop (VDD 2.0037% against 2%), DRC, LVS, routing and macros open | *Top first pass*, Sign-off run |
 | IR drop, virus power, every placement | 3% at 1.25 times | worst 0.74% (`u_tile_5`, VSS) on the first pass | *Top first pass*, Sign-off run (IR map) |
 | plain channel width | at most 12 um | 3.888 um (top, routed first pass) | *Top first pass*, final figures |
@@ -111,7 +112,12 @@ Open, with the reason in `signoff/pending` and the run records:
   on the finished route took a probe of it to +15.0 ps, and 22 hold buffers after it took hold to
   +5.7 ps. The stage now ends with both steps, and built so by `make` (a7428cb) the global route reads setup
   +15.2 ps (TNS 0) and hold +6.0 ps. One overflowing gcell (M6 over bank 5) is still open, so the stage
-  stops before detailed routing and the top has not been detailed-routed.
+  stops before detailed routing and the top has not been detailed-routed. On the current RTL a trial by
+  `make` on the tile's tree-stage views (9eb9c5d) read the same timing with 3 overflowing gcells in the
+  band south of the SRAM row instead. Both full routes had none: the gcells come with the incremental
+  routes after the final repair, which route each changed net alone (*Top global route on the new reset
+  gates*). Packing the bank columns after global placement, which would keep bank nets off the SRAMs,
+  took the placed timing to -777.1 ps (*Top region packing probe*).
 - The floorplan's regions (bank columns, APB strip) are not kept by the placers: 8,018 of 12,035 region
   cells lay outside, and with the cells grouped as the placers read them, global placement diverged
   (*Top on the signed tile's views*, section Regions).
