@@ -94,9 +94,28 @@ The repair had added 643 buffers whose nets no route held when the incremental r
 was taken out again. It would need the repaired nets routed before the taps' routes, which costs a full
 route of its own, about 16 minutes.
 
-Overflow probe
---------------
+Overflow rounds (trial, not adopted)
+------------------------------------
 
 A probe that loaded the trial's stopped database and routed the congested nets again in an incremental
-route did nothing: the route loaded from the database is not the one in memory during the stage, so the
-step belongs inside the stage.
+route did nothing. The step was then built into the stage itself, after the hold buffers: up to three
+rounds, each disconnecting every non-clock net of the congestion report from one pin and connecting it
+back inside an incremental route, so that the route would take the net out and route it again. The whole
+stage ran again from the trial's tree-stage database (eight threads, 1 h 52 min) and repeated the trial
+exactly, up to the rounds::
+
+    hold endpoints under margin with setup to spare: 38, buffered
+    overflow round 1: 34 nets routed again
+    overflow round 2: 34 nets routed again
+    overflow round 3: 34 nets routed again
+    overflowing gcells 3
+
+The same three gcells stayed, and the incremental routes of the rounds printed no routing at all:
+reconnecting a pin does not make the router take the net up again. The step is not in the flow.
+
+Not done
+--------
+
+- The three gcells have no fix. What is known: both full routes are clean, the gcells come from the
+  incremental routes after the final repair, and they move from run to run.
+- None of these routes was detailed-routed, and none used the rebuilt tile's routed views.

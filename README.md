@@ -117,7 +117,8 @@ Open, with the reason in `signoff/pending` and the run records:
   band south of the SRAM row instead. Both full routes had none: the gcells come with the incremental
   routes after the final repair, which route each changed net alone (*Top global route on the new reset
   gates*). Packing the bank columns after global placement, which would keep bank nets off the SRAMs,
-  took the placed timing to -777.1 ps (*Top region packing probe*).
+  took the placed timing to -777.1 ps (*Top region packing probe*). Routing the nets of those gcells
+  again by reconnecting a pin inside an incremental route left the same three (same record).
 - The floorplan's regions (bank columns, APB strip) are not kept by the placers: 8,018 of 12,035 region
   cells lay outside, and with the cells grouped as the placers read them, global placement diverged
   (*Top on the signed tile's views*, section Regions).
