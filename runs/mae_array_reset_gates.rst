@@ -116,8 +116,7 @@ reconnecting a pin does not make the router take the net up again. The step is n
 Not done
 --------
 
-- The picture of the stopped route (``mae_array_reset_gates_groute.png``, from the stage's database
-  with the overflow) shows the top's own cells packed densest in a block south of banks 2 and 3, and
+- The layout picture of the stopped route, kept beside this record, shows the top's own cells packed densest in a block south of banks 2 and 3, and
   the three gcells lie in and beside it. Which logic fills that block was not read.
 - The three gcells have no fix. What is known: both full routes are clean, the gcells come from the
   incremental routes after the final repair, and they move from run to run.
