@@ -146,6 +146,18 @@ global_route -congestion_iterations $route_congestion_iterations -congestion_rep
 if {$groute_final_repair} {
   write_db $build_dir/8_groute_second.odb
 
+  # An incremental route that cannot clear its overflow stops with GRT-0232 after writing the congestion
+  # report, whose markers the stage then counts; the rounds after it are skipped. The router then accepts the
+  # congested route, so that the stage's reports can read its parasitics before it stops.
+  proc groute_end_incremental {report} {
+    if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
+      puts "incremental route left overflow ($message)"
+      grt::set_allow_congestion 1
+      return 0
+    }
+    return 1
+  }
+
   set spef_stem $build_dir/groute_parasitics
   foreach old [glob -nocomplain ${spef_stem}*.spef] {
     file delete $old
@@ -175,11 +187,16 @@ if {$groute_final_repair} {
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
   }
-  # The cells that the repairs resize overlap their neighbours, so they are legalized before the route. Should
-  # the incremental route stop on GRT-0183 all the same, every net is routed again, plain.
+  # The cells that the repairs resize overlap their neighbours, so they are legalized before the route.
+  # The incremental routes after the repairs run without -allow_congestion: only then does the router rip up
+  # and route again the nets that cross an overflowing gcell, in up to 30 rounds, and it stops with GRT-0232
+  # where overflow is left. With the flag every such route kept its overflow: the top's two full routes had
+  # none, and the incremental routes after the final repair left 1 to 3 gcells, each over by one track (runs,
+  # Top global route on the new reset gates). Should this route stop all the same (GRT-0183, or GRT-0232),
+  # every net is routed again, plain.
   detailed_placement
   file delete $reports_dir/groute_congestion_final.rpt
-  if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/groute_congestion_final.rpt} message]} {
+  if {[catch {global_route -end_incremental -congestion_report_file $reports_dir/groute_congestion_final.rpt} message]} {
     puts "final incremental route failed ($message), routing every net again"
     file delete $reports_dir/groute_congestion_final.rpt
     global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $reports_dir/groute_congestion_final.rpt \
@@ -193,6 +210,7 @@ if {$groute_final_repair} {
   # changes at once. Few nets change, so the route stays as read: one round took the top's route from
   # -36.8 to +15.0 ps with 39 resized cells and one buffer (runs, Top final repair).
   set setup_rounds [expr {[info exists groute_setup_rounds] ? $groute_setup_rounds : 0}]
+  set route_clear 1
   for {set round 1} {$round <= $setup_rounds} {incr round} {
     estimate_parasitics -global_routing
     if {[sta::worst_slack_cmd max] >= 0} {
@@ -202,13 +220,16 @@ if {$groute_final_repair} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     detailed_placement
     file delete $reports_dir/groute_congestion_final.rpt
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/groute_congestion_final.rpt
+    if {![groute_end_incremental $reports_dir/groute_congestion_final.rpt]} {
+      set route_clear 0
+      break
+    }
     puts "setup round $round done"
   }
 
   # The hold repair on read-back parasitics leaves some endpoints short on the route as well: the top's
   # route read -5.6 ps at one scan input where the repair had read +6.0 ps.
-  if {$groute_final_hold} {
+  if {$groute_final_hold && $route_clear} {
     # The buffers go in on the placement estimate: inserted inside the incremental route on its own
     # parasitics, the first one stopped OpenROAD with a floating-point exception.
     estimate_parasitics -global_routing
@@ -218,7 +239,7 @@ if {$groute_final_repair} {
     buffer_hold_pins $hold_pins
     detailed_placement
     file delete $reports_dir/groute_congestion_final.rpt
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/groute_congestion_final.rpt
+    groute_end_incremental $reports_dir/groute_congestion_final.rpt
   }
 }
 check_placement -verbose
