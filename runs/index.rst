@@ -658,3 +658,14 @@ and DRC are judged only once the tree and the routes exist.
      - not routed
      - 56,452 cells, 51.99%
      - *Top global route on the new reset gates*
+   * - top global route with the router's rip-up rounds, on the routed tile's views
+     - ``mae_array``
+     - 5cb714e
+     - global route (eight threads, 2 h 1 min), stopped on its overflow; accepted for detailed routing afterwards
+     - +15.0
+     - 0.0
+     - +5.3 ps
+     - 2 gcells
+     - not routed
+     - 56,423 cells, 52.01%
+     - *Top global route with the router's rip-up rounds*

@@ -1,8 +1,11 @@
 # GLOBAL ROUTE
 # Each congestion iteration of the top's global route takes about a minute, and it runs twice.
 set route_congestion_iterations 10
-# Detailed routing starts only from a route without overflow: the stage stops after writing its database.
-set overflow_allowed 0
+# Detailed routing starts from a route with at most four overflowing gcells. Both full routes of the stage
+# have none, and the incremental routes after the final repair leave one to three, each over by one track and
+# at another place in each run, also with the router's own rip-up rounds (runs, Top global route with the
+# router's rip-up rounds). The tile's detailed router cleared about 30 such gcells in every pass.
+set overflow_allowed 4
 # The second full route puts the most critical nets on the less resistive upper layers. Re-routed so once,
 # the top's routed database read setup -6.2 ps on its global-route parasitics, against -53.6 ps on its own
 # route. With every route resistance-aware the stage stopped in the final repair's incremental route

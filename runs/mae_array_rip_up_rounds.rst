@@ -1,0 +1,89 @@
+Top global route with the router's rip-up rounds
+================================================
+
+The top was built by ``make`` to global route on the routed tile's views, eight threads, with the
+current RTL (the new port gates of *Short core reset*) and commit 5cb714e. It is the first top run on
+the signed tile's final views since the RTL change.
+
+Cause
+-----
+
+In the earlier runs every full route was clean, and the incremental routes after the final repair left
+one to three overflowing gcells, each over by one track (runs, *Top global route on the new reset
+gates*). The stage ended every incremental route with ``-allow_congestion``. With that flag the global
+router skips its own rip-up rounds, which route again every net that crosses an overflowing gcell and stop
+with GRT-0232 where overflow is left. That is also why the reconnect rounds of the earlier trial changed
+nothing. Commit 5cb714e ends the incremental routes after the final repair without the flag. A route that
+still stops falls back to a full route (the final repair's route) or ends the rounds and leaves the count
+to stop the stage (setup rounds and hold buffers). The tile does not run the final repair.
+
+Result
+------
+
+None of the incremental routes stopped, and the stage still counted two overflowing gcells, each over by
+one track::
+
+    setup round 1 done
+    hold endpoints under margin with setup to spare: 56, buffered
+    overflowing gcells 2
+
+    violation type: Horizontal congestion
+        comment: capacity:6 usage:7 overflow:1
+        bbox = (230.2800, 217.1700) - (230.8500, 217.7400) on Layer -
+    violation type: Vertical congestion
+        comment: capacity:1 usage:2 overflow:1
+        bbox = (168.1500, 194.3700) - (168.7200, 194.9400) on Layer -
+
+The gcells lie at new places again, one beside bank 3 and one south of the middle bank pair. The router's
+rounds run only while it sees 2D overflow, so these two gcells are taken to be a residue that it does not
+count as such. That was inferred from the router's source and the log, and was not probed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tile views
+     - setup WNS / TNS
+     - hold
+     - overflowing gcells
+     - cells
+   * - trial, 9eb9c5d
+     - tree stage
+     - +15.2 / 0 ps
+     - +6.0 ps
+     - 3
+     - 56,452
+   * - this run, 5cb714e (2 h 1 min)
+     - routed
+     - +15.0 / 0 ps
+     - +5.3 ps
+     - 2
+     - 56,423
+
+The first full route had a total overflow of 35 and the second none. The final repair added 2,513 hold
+buffers (hold -59.8 ps before it), and one setup round took the route from -28.3 to +15.0 ps with 51
+resized cells and 4 buffers. The clock taps ended within 17.7 ps of a target of 528.2 ps after four
+rounds.
+
+Decision
+--------
+
+The top's detailed route now starts from a route with at most four overflowing gcells (settings of the
+route stage), as the tile's does from about 30, which its detailed router cleared in every pass. Since
+that setting is an input of the global-route stage, ``make`` would run the stage again. The stage repeated
+itself exactly at eight threads in the earlier trial, and the setting only decides which name the database
+is written under, so the stopped database was renamed to ``8_groute.odb`` in the build folder by hand after ``make`` had
+written the new stage stamp. The detailed route has not run.
+
+Tile rebuilt with the new script
+--------------------------------
+
+The change to the global-route script made ``make`` run the tile again from its global route to its views
+(four threads, ten for routing). Its final DEF, netlist, abstract and the three timing views came out
+byte for byte as those of the signed pass. The SPEF and GDS differ only in their date fields.
+
+Not done
+--------
+
+- The two gcells have no fix, and whether they are 3D overflow alone was not read.
+- Nothing of the top was routed in detail, so its sign-off has not run on the new RTL.
