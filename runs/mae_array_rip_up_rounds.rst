@@ -81,6 +81,15 @@ Tile rebuilt with the new script
 The change to the global-route script made ``make`` run the tile again from its global route to its views
 (four threads, ten for routing). Its final DEF, netlist, abstract and the three timing views came out
 byte for byte as those of the signed pass. The SPEF and GDS differ only in their date fields.
+``signoff run signoff/mae_tile.toml -j 8`` on the rebuilt tile (5cb714e, from a build folder without the
+locked limits beside it, so the lock was compared in a run of its own from the repository, which passed)::
+
+    PASS  gatesim      24 of 24 items passed, 612 s
+    PASS  mutants      2 of 2 items passed, 660 s
+    SIGNOFF PASS mae_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The final-figures check (utilization 54.50%) and the scan shift simulation (four chains) passed again
+on the rebuilt database and netlist.
 
 Not done
 --------

@@ -12,8 +12,8 @@ register file. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with Yosys an
 The design is **not signed off**. The tile signs off: its `signoff run` gives SIGNOFF PASS on the fourth
 pass after its second ECO round (commit b16f194), and again on the current RTL (acb692b), rebuilt from an
 empty build folder to the same final DEF and netlist, and its own checks pass. The top does not: its one
-whole `signoff run` was on the first pass, and on the current RTL it has been built to global route only,
-as a trial on the tile's tree-stage views (see Status).
+whole `signoff run` was on the first pass, and on the current RTL it has been built to global route on
+the routed tile's views (5cb714e), not yet detailed-routed (see Status).
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ Timing is at SS (0.63 V, 100 C) with 5% derates unless a row says otherwise.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile, sign-off | SIGNOFF PASS | PASS, 28 checks, on the tile rebuilt from an empty build folder with the short core reset cases | *Short core reset*, Tile rebuild and sign-off, acb692b (first PASS: *Tile fourth pass*, b16f194) |
+| tile, sign-off | SIGNOFF PASS | PASS, 28 checks, on the tile rebuilt from an empty build folder with the short core reset cases; PASS again after the global-route script's change rebuilt it to the same views | *Short core reset*, Tile rebuild and sign-off, acb692b; *Top global route with the router's rip-up rounds*, 5cb714e (first PASS: *Tile fourth pass*, b16f194) |
 | setup and hold, tile, sign-off | no negative slack | setup +8.8 ps at SS, hold +5.2 ps | same run |
 | clocks, tile, sign-off | 60 ps clock slew at TT, port registers within 50 ps of their mean | 34.6 ps, 25.2 ps; mean insertion 260 ps | same run |
 | DRC, LVS, routing, tile | kit rules | pass (LVS by metal trace, the kit has no deck); no antenna rules in the kit | same run |
@@ -55,6 +55,7 @@ Timing is at SS (0.63 V, 100 C) with 5% derates unless a row says otherwise.
 | hold endpoints buffered after the rounds (probe) | setup within about 20 ps, hold met | setup +15.0 ps (TNS 0), hold +5.7 ps with 22 buffers; overflow not measured again | *Top final repair*, a7428cb |
 | top global route by `make` with setup rounds and hold buffers | no overflow, setup within about 20 ps, hold met | 1 gcell; setup +15.2 ps (TNS 0), hold +6.0 ps: timing met, overflow not yet | *Top final repair*, a7428cb |
 | top global route on the new reset gates, trial on the tile's tree-stage views | no overflow, setup within about 20 ps, hold met | 3 gcells, each over by one track, from the incremental routes after the final repair; setup +15.2 ps (TNS 0), hold +6.0 ps: overflow not yet | *Top global route on the new reset gates*, 9eb9c5d |
+| top global route with the router's rip-up rounds, on the routed tile's views | no overflow, setup within about 20 ps, hold met | 2 gcells, each over by one track; setup +15.0 ps (TNS 0), hold +5.3 ps: detailed routing starts from up to 4 gcells, as the tile's does from about 30 | *Top global route with the router's rip-up rounds*, 5cb714e |
 | top, sign-off | SIGNOFF PASS | first pass only: slack, clocks, electrical, IR drop (VDD 2.0037% against 2%), DRC, LVS, routing and macros open | *Top first pass*, Sign-off run |
 | IR drop, virus power, every placement | 3% at 1.25 times | worst 0.74% (`u_tile_5`, VSS) on the first pass | *Top first pass*, Sign-off run (IR map) |
 | plain channel width | at most 12 um | 3.888 um (top, routed first pass) | *Top first pass*, final figures |
@@ -117,13 +118,17 @@ Open, with the reason in `signoff/pending` and the run records:
   band south of the SRAM row instead. Both full routes had none: the gcells come with the incremental
   routes after the final repair, which route each changed net alone (*Top global route on the new reset
   gates*). Packing the bank columns after global placement, which would keep bank nets off the SRAMs,
-  took the placed timing to -777.1 ps (*Top region packing probe*). Routing the nets of those gcells
-  again by reconnecting a pin inside an incremental route left the same three (same record).
+  took the placed timing to -777.1 ps (*Top region packing probe*). The incremental routes had ended with
+  `-allow_congestion`, which turns off the router's own rip-up rounds. Without it (5cb714e) the stage on
+  the routed tile's views read setup +15.0 ps and hold +5.3 ps and still left 2 gcells, each over by one
+  track. The top's detailed route now starts from up to four such gcells, as the tile's does from about 30
+  (*Top global route with the router's rip-up rounds*).
 - The floorplan's regions (bank columns, APB strip) are not kept by the placers: 8,018 of 12,035 region
   cells lay outside, and with the cells grouped as the placers read them, global placement diverged
   (*Top on the signed tile's views*, section Regions).
-- The top has not been routed around the signed tile: detailed route, the top's whole `signoff run` and
-  the confirmation of the fixes to its first-pass DRC, LVS and IR misses wait for it.
+- The top has not been detailed-routed around the signed tile: detailed route (about 4.5 hours at twelve
+  threads in the first pass), the top's whole `signoff run` and the confirmation of the fixes to its
+  first-pass DRC, LVS and IR misses wait for it.
 - Flat timing of the routed first-pass top fails: setup -143.4 ps at SS, hold -40.1 ps at FF, clock
   insertion 732.6 ps and skew 235.7 ps at SS (*Top first pass*, Flat timing). It has not been run on the
   tap structure.
