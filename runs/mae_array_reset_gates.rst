@@ -110,14 +110,15 @@ exactly, up to the rounds::
     overflow round 3: 34 nets routed again
     overflowing gcells 3
 
-The same three gcells stayed, and the incremental routes of the rounds printed no routing at all:
-reconnecting a pin does not make the router take the net up again. The step is not in the flow.
+The same three gcells stayed. Those incremental routes ended with ``-allow_congestion``, which turns off
+the router's own rip-up rounds (runs, *Top global route with the router's rip-up rounds*). The step is not
+in the flow.
 
 Not done
 --------
 
 - The layout picture of the stopped route, kept beside this record, shows the top's own cells packed densest in a block south of banks 2 and 3, and
   the three gcells lie in and beside it. Which logic fills that block was not read.
-- The three gcells have no fix. What is known: both full routes are clean, the gcells come from the
-  incremental routes after the final repair, and they move from run to run.
+- The three gcells have no fix here. Both full routes are clean, the gcells come from the incremental
+  routes after the final repair, and they move from run to run.
 - None of these routes was detailed-routed, and none used the rebuilt tile's routed views.
