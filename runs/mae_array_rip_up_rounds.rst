@@ -91,8 +91,27 @@ locked limits beside it, so the lock was compared in a run of its own from the r
 The final-figures check (utilization 54.50%) and the scan shift simulation (four chains) passed again
 on the rebuilt database and netlist.
 
+Detailed route
+--------------
+
+``make build/mae_array/9_route.odb`` then started the detailed route from that database (twelve threads,
+commit b91706b, capped at eight iterations). From its log::
+
+    pin access                                  2 min 33 s
+    iteration 0     26,686 violations          25 min
+    iteration 1      3,966 violations          29 min
+    iteration 2      2,862 violations          13 min
+    iteration 3         94 violations          10 min
+    iteration 4         10 violations          11 min   (guides tiles)
+    iteration 5         10 violations          35 s     (guides tiles)
+
+The first pass took 1 h 11 min and 1 h 16 min for its first two iterations, with about as many
+violations. The route was stopped in its sixth iteration (stubborn tiles), so no routed database was
+written.
+
 Not done
 --------
 
 - The two gcells have no fix, and whether they are 3D overflow alone was not read.
-- Nothing of the top was routed in detail, so its sign-off has not run on the new RTL.
+- The detailed route did not finish, so the top has no routed database and its sign-off has not run on
+  the new RTL.
