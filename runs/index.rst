@@ -661,11 +661,11 @@ and DRC are judged only once the tree and the routes exist.
    * - top global route with the router's rip-up rounds, on the routed tile's views
      - ``mae_array``
      - 5cb714e
-     - global route (eight threads, 2 h 1 min), stopped on its overflow; accepted for detailed routing afterwards (b91706b); the detailed route was stopped in its sixth iteration
+     - global route (eight threads, 2 h 1 min), stopped on its overflow; accepted for detailed routing afterwards (b91706b); detailed route (twelve threads, 1 h 38 min) to 0 violations, setup -34.6 ps and hold +12.3 ps in the stage's report
      - +15.0
      - 0.0
      - +5.3 ps
      - 2 gcells
-     - 10 router violations after iteration 5
+     - 0 router violations
      - 56,423 cells, 52.01%
      - *Top global route with the router's rip-up rounds*

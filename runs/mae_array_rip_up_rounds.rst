@@ -104,14 +104,15 @@ commit b91706b, capped at eight iterations). From its log::
     iteration 3         94 violations          10 min
     iteration 4         10 violations          11 min   (guides tiles)
     iteration 5         10 violations          35 s     (guides tiles)
+    iteration 6          0 violations          11 min   (stubborn tiles)
+    [INFO DRT-0267] cpu time = 14:58:58, elapsed time = 01:38:19, memory = 23721.79 (MB), peak = 31348.69 (MB)
 
-The first pass took 1 h 11 min and 1 h 16 min for its first two iterations, with about as many
-violations. The route was stopped in its sixth iteration (stubborn tiles), so no routed database was
-written.
+The first pass took 4 h 25 min, with about as many violations in its first two iterations, and ended
+with one. The stage wrote ``9_route.odb`` with no router violation. Its own report reads setup -34.6 ps
+and hold +12.3 ps, to be repaired in the ECO stage.
 
 Not done
 --------
 
 - The two gcells have no fix, and whether they are 3D overflow alone was not read.
-- The detailed route did not finish, so the top has no routed database and its sign-off has not run on
-  the new RTL.
+- The ECO and final stages and the top's sign-off have not run on the routed database.
