@@ -661,7 +661,7 @@ and DRC are judged only once the tree and the routes exist.
    * - top global route with the router's rip-up rounds, on the routed tile's views
      - ``mae_array``
      - 5cb714e
-     - global route (eight threads, 2 h 1 min), stopped on its overflow; accepted for detailed routing afterwards (b91706b); detailed route (twelve threads, 1 h 38 min) to 0 violations, setup -34.6 ps and hold +12.3 ps in the stage's report
+     - global route (eight threads, 2 h 1 min), stopped on its overflow; accepted for detailed routing afterwards (b91706b); detailed route (twelve threads, 1 h 38 min) to 0 violations, setup -34.6 ps and hold +12.3 ps in the stage's report on the placement estimate
      - +15.0
      - 0.0
      - +5.3 ps

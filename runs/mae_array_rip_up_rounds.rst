@@ -108,7 +108,7 @@ commit b91706b, capped at eight iterations). From its log::
     [INFO DRT-0267] cpu time = 14:58:58, elapsed time = 01:38:19, memory = 23721.79 (MB), peak = 31348.69 (MB)
 
 The first pass took 4 h 25 min, with about as many violations in its first two iterations, and ended
-with one. The stage wrote ``9_route.odb`` with no router violation. Its own report reads setup -34.6 ps
+with one. The stage wrote ``9_route.odb`` with no router violation. Its own report, on the placement estimate, reads setup -34.6 ps
 and hold +12.3 ps, to be repaired in the ECO stage.
 
 Not done

@@ -55,7 +55,7 @@ Timing is at SS (0.63 V, 100 C) with 5% derates unless a row says otherwise.
 | hold endpoints buffered after the rounds (probe) | setup within about 20 ps, hold met | setup +15.0 ps (TNS 0), hold +5.7 ps with 22 buffers; overflow not measured again | *Top final repair*, a7428cb |
 | top global route by `make` with setup rounds and hold buffers | no overflow, setup within about 20 ps, hold met | 1 gcell; setup +15.2 ps (TNS 0), hold +6.0 ps: timing met, overflow not yet | *Top final repair*, a7428cb |
 | top global route on the new reset gates, trial on the tile's tree-stage views | no overflow, setup within about 20 ps, hold met | 3 gcells, each over by one track, from the incremental routes after the final repair; setup +15.2 ps (TNS 0), hold +6.0 ps: overflow not yet | *Top global route on the new reset gates*, 9eb9c5d |
-| top global route with the router's rip-up rounds, on the routed tile's views | no overflow, setup within about 20 ps, hold met | 2 gcells, each over by one track; setup +15.0 ps (TNS 0), hold +5.3 ps: detailed routing starts from up to 4 gcells, as the tile's does from about 30. Its detailed route (1 h 38 min) ended with 0 violations, setup -34.6 ps and hold +12.3 ps before the ECO stage | *Top global route with the router's rip-up rounds*, 5cb714e |
+| top global route with the router's rip-up rounds, on the routed tile's views | no overflow, setup within about 20 ps, hold met | 2 gcells, each over by one track; setup +15.0 ps (TNS 0), hold +5.3 ps: detailed routing starts from up to 4 gcells, as the tile's does from about 30. Its detailed route (1 h 38 min) ended with 0 violations, setup -34.6 ps and hold +12.3 ps on the placement estimate, before the ECO stage | *Top global route with the router's rip-up rounds*, 5cb714e |
 | top, sign-off | SIGNOFF PASS | first pass only: slack, clocks, electrical, IR drop (VDD 2.0037% against 2%), DRC, LVS, routing and macros open | *Top first pass*, Sign-off run |
 | IR drop, virus power, every placement | 3% at 1.25 times | worst 0.74% (`u_tile_5`, VSS) on the first pass | *Top first pass*, Sign-off run (IR map) |
 | plain channel width | at most 12 um | 3.888 um (top, routed first pass) | *Top first pass*, final figures |
