@@ -121,10 +121,13 @@ A covering run that does not exist yet says so.
        bumps modelled as pad areas.
      - The early IR run with SRAM power alone on the first floorplan
        (``make mae_array-sram_ir``) gives a worst drop of 0.49% (VSS) against
-       the top's 2.0%. The tile's sign-off IR passes at 0.212% (*Tile third
-       pass*). The top's first-pass sign-off read 2.0037% on VDD at the die
-       centre, a miss (*Top first pass*). The per-placement IR map is not
-       run on a routed top with the current tile.
+       the top's 2.0%. The tile's sign-off IR passes at 0.206% (*Tile fourth
+       pass*). The top's sign-off on the current layout reads 2.93% on VDD
+       at the clock register chain beside bank 4, a miss, with each tile
+       drawing the total power of its own run (*Top ECO and sign-off*). The
+       top's IR run with the tile's per-pin currents, and the per-placement
+       IR map on it, are not run yet (*Verification*, section Parts not
+       built yet).
    * - 9
      - All eight banks reading in each cycle needs each tile to issue in
        each cycle to distinct banks. A thread loop longer than the thread
@@ -204,9 +207,11 @@ A covering run that does not exist yet says so.
      - The tile's virus run saves the current of each M7 supply pin, and the
        top's IR run applies those currents at the matching pins of all eight
        tiles.
-     - Not built yet: the top's IR run with the tile's per-pin currents
-       and the per-placement IR map wait for a routed top with the current
-       tile.
+     - Not run yet: the top's IR run with the tile's per-pin currents, and
+       the per-placement IR map on it (*Verification*, section Parts not
+       built yet). The map has run only on the top's sign-off run, where
+       each tile draws the total power of its own run, so its figure is an
+       estimate (*Top ECO and sign-off*).
    * - e
      - The clock plan balances the top's registers to the tile flops, but
        the tree builder hangs the 61 clock gates on a tree of their own and

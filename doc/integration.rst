@@ -246,16 +246,18 @@ and in the chip's supply to the bumps is not part of it.
    * - bumps to the tile pins and the top's cells and SRAMs
      - 2.0%
      - 2.5%
-     - VDD 2.0037% at the die centre, not met. VSS within.
-     - *Top first pass*, Sign-off run
+     - VDD 2.93% at the clock register chain beside bank 4, not met. VSS 1.48%.
+     - *Top ECO and sign-off*
    * - both, at each tile placement
      - 2.4%
      - 3.0%
-     - worst 0.74% at 1.25 times (``u_tile_5``, VSS)
-     - *Top first pass*, IR map
+     - worst 0.63% at 1.25 times (``u_tile_6``, VSS), an estimate
+     - *Top ECO and sign-off*
 
-The map reads the drop at each tile's supply pins, while the top's worst point lies at the die centre,
-between the tiles. The virus run of the first pass drew 146.82 mW (*Top first pass*, Sign-off run).
+The top's run draws 150.2 mW, and each tile in it draws the 3.426 mW of its own run as one figure, not
+its measured current at each supply pin. The map of each placement therefore gives an estimate and not a
+sign-off result (*Verification*, section Parts not built yet). The map reads the drop at each tile's
+supply pins, while the top's worst point lies between the tiles.
 
 
 Hand-off views

@@ -608,7 +608,8 @@ The two levels are joined as follows:
   power.
 
 These steps are the plan for a later stage of the flow (*Implementation
-flow*), and none of them has been run yet.
+flow*). What of them has run is given in *Verification*, section Parts not
+built yet.
 
 
 Power-virus workload

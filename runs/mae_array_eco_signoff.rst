@@ -143,7 +143,9 @@ so weakly was not read, and no fix was made.
 
 The project's IR map on that run's voltage files, at 1.25
 times the virus power, passes: the worst tile placement with the tile's own drop is at 0.63% (``u_tile_6``,
-VSS; VDD 0.62% at ``u_tile_5``), against 3%.
+VSS; VDD 0.62% at ``u_tile_5``), against 3%. This is an estimate and not a sign-off result. Sign-off's
+power report says "each mae_tile counts with the 3.426 mW of its own run", so the top's run gives each
+tile one total figure and not the tile's measured current at each supply pin.
 
 Flat timing
 -----------

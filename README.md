@@ -37,12 +37,12 @@ Timing is at SS (0.63 V, 100 C) with 5% derates unless a row says otherwise.
 | tile cells | about 26,000 | 29,351 (synthesis, flops holding the RTL values) | *Tile fourth pass*, 6086d13 |
 | top cells | 41,000 planned from the function (sign-off size limit 57,000) | 40,688 (synthesis) | *Top second pass*, 6086d13 |
 | SLVT share | at most 25% of cells | tile 0%, top 0.04% (23 cells, from the SLVT swap) | final-figures check; *Top ECO and sign-off* |
-| top, sign-off | SIGNOFF PASS | not yet: slack, routing, rtl, lvs, grid, gatesim and the other function and logic checks pass; electrical open on 5 pins over the slew limit; drc not finished (see Status) | *Top ECO and sign-off*, 81cc3fb |
+| top, sign-off | SIGNOFF PASS | not yet: four checks open, electrical (5 pins over the slew limit), clocks (port skew 58.0 ps against 50 ps, 1 of 791 port registers), ir (VDD 2.93% against 2%) and drc (not finished); slack, routing, rtl, lvs, grid, gatesim and the other function and logic checks pass (see Status) | *Top ECO and sign-off*, 81cc3fb, routing on 3ded488 |
 | setup and hold, top, sign-off | no negative slack | setup +9.1 ps at SS, hold +2.3 ps at FF, in both modes | same run |
 | top ECO round, routed and extracted | setup and hold met, no slew miss | setup -8.2 ps, hold +1.5 ps, 5 slew pins (the worst 414 ps at SS), then +9.1 ps after 23 cells took SLVT | *Top ECO and sign-off*, 0ce54f1 and 81cc3fb |
 | flat timing, both levels | setup and hold met, insertion 600 ps, skew 100 ps | setup -57.3 ps at SS, hold -4.8 ps at FF, insertion 557.5 ps, skew 149.5 ps at SS | *Top ECO and sign-off*, Flat timing |
-| IR drop, top, virus power | 2% | VDD 2.93% in one spot at the clock register chain (37 nodes over 2%), VSS 1.48%, at 150 mW | *Top ECO and sign-off* |
-| IR drop, virus power, every placement | 3% at 1.25 times | worst 0.63% (`u_tile_6`, VSS; VDD 0.62% at `u_tile_5`) | `make ir-map` on the run of 81cc3fb, *Top ECO and sign-off* |
+| IR drop, top, virus power | 2% | VDD 2.93% in one spot at the clock register chain (37 nodes over 2%), VSS 1.48%, at 150 mW, each tile drawing the 3.426 mW of its own run | *Top ECO and sign-off* |
+| IR drop, virus power, every placement | 3% at 1.25 times | worst 0.63% (`u_tile_6`, VSS; VDD 0.62% at `u_tile_5`), an estimate and not a sign-off result: the top's run gives each tile the total power of its own run, not the tile's measured current at each supply pin (*Verification*, section Parts not built yet) | `make ir-map` on the run of 81cc3fb, *Top ECO and sign-off* |
 | plain channel width | at most 12 um | 3.942 um (top) | final-figures check on 81cc3fb, *Top ECO and sign-off* |
 | top utilization, routed | 52% square | 52.03% | same check |
 | scan shift, four-state after reset | every chain flushes; no unknown control output | pass on both levels' final netlists | *Tile fourth pass*, *Top ECO and sign-off* |
@@ -86,9 +86,8 @@ Open, with the reason in `signoff/pending` and the run records:
 - The floorplan's regions (bank columns, APB strip) are not kept by the placers: 8,018 of 12,035 region
   cells lay outside, and with the cells grouped as the placers read them, global placement diverged
   (*Top on the signed tile's views*, section Regions).
-- Not done yet: the top's drop maps on the current layout, the top's hand-off from a signed database and
-  release 1.0. `make handoff-mae_tile` writes the tile's
-  13 views from its signed database.
+- Not done yet: the top's IR run with the tile's per-pin currents, the top's hand-off from a signed
+  database and release 1.0. `make handoff-mae_tile` writes the tile's 13 views from its signed database.
 
 The run records in `runs/` give the history of each item.
 
