@@ -8,13 +8,11 @@ edge on M5. Signals are routed on M1 to M7, and M8 and M9 carry power only. The 
 full-area bumps on M9, so the array needs no power ring. The eight ``mae_tile``
 instances and the ten SRAMs are inside the macro and need no connection from the chip.
 
-The top is **not signed off**. Its latest complete ``signoff run`` is that of its first pass
-(*Top first pass*, section Sign-off run), which leaves timing, clocks, slew, IR drop, DRC, LVS and
-routing open. Its current pass has a new clock structure that settles at the tree stage and has not been
-routed yet (*Top clock taps*). The tile signs off: its ``signoff run`` gives SIGNOFF PASS on the fourth
-pass after its second ECO round (*Tile fourth pass*, section Second ECO round), and ``make handoff``
-writes its 13 views from that database. The figures of the first pass below are not what the current
-pass will deliver.
+The top is **not signed off**. Its ``signoff run`` on the current layout passes slack, routing, LVS and
+DRC, and leaves three checks open: five pins over the slew limit at SS, one port register 58.0 ps from
+the mean clock arrival, and a VDD drop of 2.93% in one spot (*Top ECO and sign-off*). The tile signs
+off: its ``signoff run`` gives SIGNOFF PASS on the fourth pass after its second ECO round (*Tile fourth
+pass*, section Second ECO round), and ``make handoff`` writes its 13 views from that database.
 
 The outline is fixed: a 460.08 um die and a 455.76 um core, around tiles of 95.85 um. The first pass
 had a 449.28 um die (*Floorplan*, section Current outline).
@@ -39,18 +37,12 @@ views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``
    * - Run
      - Corner, parasitics
      - Insertion and spread
-   * - *Top first pass*, Flat timing
+   * - *Top ECO and sign-off*, Flat timing
      - SS, extracted
-     - 732.6 ps, skew 235.7 ps (496.9 to 732.6 ps), not met
-   * - *Top first pass*, Flat timing
+     - 557.5 ps, skew 149.5 ps (408.0 to 557.5 ps), skew not met
+   * - *Top ECO and sign-off*, Flat timing
      - FF, extracted
-     - 502.1 ps, skew 191.0 ps (311.1 to 502.1 ps), skew not met
-   * - *Top grid cuts and tile abstract strips*, tree stage with the tile's routed views
-     - SS, placement
-     - top flops 506.2 to 707.0 ps, tile flops at a mean of 605.3 ps
-   * - *Top second pass*, tree stage (trial, before timing repair)
-     - SS, placement
-     - tile pins 317 to 324 ps at the trunk's balance, top registers timed to 540 ps
+     - 371.9 ps, skew 107.6 ps (264.3 to 371.9 ps), skew not met
    * - *Tile fourth pass*, Second ECO round (signed tile)
      - SS, extracted
      - 197.8 to 254.6 ps from the tile's clock pin (slow view); 260 ps mean at its port registers,
@@ -58,22 +50,18 @@ views carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``
    * - *Tile fourth pass*, Second ECO round (signed tile)
      - FF, extracted
      - 118.1 to 156.4 ps from the tile's clock pin (fast view)
-   * - *Top clock taps*, tree stage trial with the delay buffers legalized in each round
-     - SS, placement
-     - tile pins 327 to 334 ps, the top's registers and SRAM pins 520.5 to 589.8 ps, tile flops 525 to
-       589 ps
 
 The port budgets below count from the mean clock arrival at the array's port registers, not from the
 ``clk`` pin (the SDC uses the sign-off package's ``at_mean_arrival``). The chip's clock tree must
 therefore clock the parser's launching flops and the deparser's capturing flops at that arrival. The
-target is the array's insertion, at most 600 ps, and the first pass's 732.6 ps at SS shows that the
-chip must take the figure from the hand-off Liberty of the build it integrates. The port registers
-themselves must lie within 50 ps of their mean (sign-off's port skew). The signed tile holds
-25.2 ps (*Tile fourth pass*, Second ECO round), and the top's first pass missed with 81.9 ps at SS (12 of 790 port registers, *Top
-first pass*, Sign-off run).
+target is the array's insertion, at most 600 ps, and the chip must take the figure from the hand-off
+Liberty of the build it integrates. The port registers themselves must lie within 50 ps of their mean
+(sign-off's port skew). The signed tile holds 25.2 ps (*Tile fourth pass*, Second ECO round). The top's
+current layout misses with 58.0 ps at SS, at one of 791 port registers (``g_bank[0].u_bank/lookup_tag[31]``,
+*Top ECO and sign-off*, Sign-off run).
 
-The clock slew limit at every clock pin is 60 ps. The first pass read 70.6 ps at TT at seven pins of the
-south completion chain (*Top first pass*, Sign-off run).
+The clock slew limit at every clock pin is 60 ps. The top's current layout reads 54.0 ps at TT (*Top ECO
+and sign-off*, Sign-off run).
 
 
 Port budgets
@@ -132,9 +120,10 @@ in shift. ``apb_clk`` runs at 100 MHz in both modes.
 The scan ports are idle in function and get only 50 ps outside, the least that sign-off accepts. The chip
 must hold them static while ``test_mode`` is 0.
 
-The first pass missed setup by 143.4 ps at SS on 87 endpoints and hold by 33.2 ps at FF on 259 endpoints
-(*Top first pass*, Sign-off run). Its worst paths are inside the array, from ``bank_fresh[41]`` to bank
-5's ``lookup_tag`` for setup and a request band tag into the profile store's scan input for hold.
+On the current layout sign-off's slack check passes in both modes, with setup +9.1 ps at SS and hold
++2.3 ps at FF (*Top ECO and sign-off*, Sign-off run). Flat timing through the tiles misses setup by
+57.3 ps at SS on the profile writes from ``cfg_profile`` into the tiles, and hold by 4.8 ps at FF from
+the top's ``dsp_data`` registers into tile 3's dispatch port (*Top ECO and sign-off*, Flat timing).
 
 
 Resets and start-up
@@ -199,8 +188,8 @@ Scan is full, with seventeen chains. In function ``test_mode`` and ``scan_en`` a
 The chain order is given in *Interface*, section Scan, and the lengths in *Implementation flow*, section
 Scan chains.
 
-The scan shift simulation of the first pass's final netlist flushed all 17 chains (*Top first pass*,
-Final stage and GDS). The constraints define two modes, func and shift. Capture with ``test_mode`` at 1
+The scan shift simulation of the current final netlist flushes all 17 chains (*Top ECO and
+sign-off*). The constraints define two modes, func and shift. Capture with ``test_mode`` at 1
 and ``scan_en`` at 0 is not a mode of the constraints, so it is not timed.
 
 
@@ -300,4 +289,5 @@ Note the following about these views:
 - The SDC files read the sign-off package's SDC helpers for ``at_mean_arrival``, which a chip timing
   session must provide or replace with its own reference register.
 - The views of the top are those of whatever build wrote ``build/mae_array/final.odb``. Built from the
-  first pass they carry every open item of that pass.
+  current layout they carry its open items, the slew pins, the port register's skew and the VDD spot
+  (*Top ECO and sign-off*).
