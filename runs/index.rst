@@ -672,11 +672,11 @@ and DRC are judged only once the tree and the routes exist.
    * - top ECO round, SLVT swap and sign-off
      - ``mae_array``
      - 0ce54f1 ECO, 81cc3fb swap
-     - ECO round (twelve threads, 1 h 37 min, 0 router violations), SLVT swap, final, GDS, ``signoff run``: slack, rtl and lvs pass; electrical open on 5 slew pins; drc not finished
+     - ECO round (twelve threads, 1 h 37 min, 0 router violations), SLVT swap, final, GDS, ``signoff run``: slack, routing, rtl, lvs and drc (68cf15f) pass; electrical (5 slew pins), clocks (one port register) and ir (VDD 2.93%) open
      - +9.1
      - 0.0
      - +6.6 ps (function mode)
      - routed
-     - 0 router violations
+     - 0 router violations, sign-off's drc passes
      - 57,026 cells, 52.03%
      - *Top ECO and sign-off*

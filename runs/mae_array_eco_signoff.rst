@@ -147,6 +147,29 @@ VSS; VDD 0.62% at ``u_tile_5``), against 3%. This is an estimate and not a sign-
 power report says "each mae_tile counts with the 3.426 mW of its own run", so the top's run gives each
 tile one total figure and not the tile's measured current at each supply pin.
 
+DRC
+---
+
+The drc run beside the first sign-off run (four threads, 6,008 s) ended on the swap stage's first
+database, whose GDS lacked the router's patches. It failed seven rules that stock blocks do not break,
+from the same cause as the routing misses::
+
+    fail rule/M2.S.6: 546 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+    fail rule/M3.S.6: 3030 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+    fail rule/V1.M2.EN.2: 43577 of 'enclosure of V1 by M2 on one side : 5nm'
+    (and M2.S.2 2, M3.S.2 1, M4.S.2 8, V1.S.3 13)
+
+``signoff run signoff/mae_array.toml --only drc -j 12`` on the GDS of the mended database (commit
+68cf15f, the same final GDS as 3ded488) passes every judged rule in 2,577 s::
+
+    FAIL  drc          3 of 4 items passed, 2577 s
+            fail pending/*: nothing fails under the pending row mae_array:drc: remove the row
+            note: the deck ran on 442 of the die's 2209 windows; --seed draws others
+            note: 456333 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The check's own draw of windows covers a fifth of the die; the other windows were not run. The
+pending row is removed.
+
 Flat timing
 -----------
 
@@ -167,7 +190,5 @@ after the top's.
 Not done
 --------
 
-- The drc check had covered 197 windows after an hour at four threads, and could not end within the
-  session. Its result is not known.
 - The five slew pins, the port register's skew, the VDD spot at the register chain and the flat setup,
   hold and skew misses have no fix.

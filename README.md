@@ -13,7 +13,7 @@ The design is **not signed off**. The tile signs off: its `signoff run` gives SI
 RTL (acb692b, and again on 5cb714e), rebuilt from an empty build folder to the same final DEF and netlist,
 and its own checks pass. The top does not yet: its `signoff run` on the current layout (81cc3fb) leaves
 five pins over the slew limit, one port register's clock skew and one VDD drop spot open, and its drc
-check has not ended (see Status). Its routing misses came from the SLVT swap stage, and on the database of
+check passes (see Status). Its routing misses came from the SLVT swap stage, and on the database of
 the mended stage (3ded488) routing, lvs and slack pass.
 
 ## Targets and results
@@ -37,7 +37,7 @@ Timing is at SS (0.63 V, 100 C) with 5% derates unless a row says otherwise.
 | tile cells | about 26,000 | 29,351 (synthesis, flops holding the RTL values) | *Tile fourth pass*, 6086d13 |
 | top cells | 41,000 planned from the function (sign-off size limit 57,000) | 40,688 (synthesis) | *Top second pass*, 6086d13 |
 | SLVT share | at most 25% of cells | tile 0%, top 0.04% (23 cells, from the SLVT swap) | final-figures check; *Top ECO and sign-off* |
-| top, sign-off | SIGNOFF PASS | not yet: four checks open, electrical (5 pins over the slew limit), clocks (port skew 58.0 ps against 50 ps, 1 of 791 port registers), ir (VDD 2.93% against 2%) and drc (not finished); slack, routing, rtl, lvs, grid, gatesim and the other function and logic checks pass (see Status) | *Top ECO and sign-off*, 81cc3fb, routing on 3ded488 |
+| top, sign-off | SIGNOFF PASS | not yet: three checks open, electrical (5 pins over the slew limit), clocks (port skew 58.0 ps against 50 ps, 1 of 791 port registers) and ir (VDD 2.93% against 2%); slack, routing, drc, rtl, lvs, grid, gatesim and the other function and logic checks pass (see Status) | *Top ECO and sign-off*, 81cc3fb, routing on 3ded488, drc on 68cf15f |
 | setup and hold, top, sign-off | no negative slack | setup +9.1 ps at SS, hold +2.3 ps at FF, in both modes | same run |
 | top ECO round, routed and extracted | setup and hold met, no slew miss | setup -8.2 ps, hold +1.5 ps, 5 slew pins (the worst 414 ps at SS), then +9.1 ps after 23 cells took SLVT | *Top ECO and sign-off*, 0ce54f1 and 81cc3fb |
 | flat timing, both levels | setup and hold met, insertion 600 ps, skew 100 ps | setup -57.3 ps at SS, hold -4.8 ps at FF, insertion 557.5 ps, skew 149.5 ps at SS | *Top ECO and sign-off*, Flat timing |
@@ -63,7 +63,7 @@ tree, the per-placement IR map and the drop maps.
 
 The top is built by `make` through detailed routing (0 violations), one ECO round and an SLVT swap
 to GDS on the current RTL and the signed tile's views (*Top ECO and sign-off*). Its `signoff run`
-there passes slack (setup +9.1 ps at SS, hold +2.3 ps at FF), routing, rtl, lvs, grid, macros, power, placement,
+there passes slack (setup +9.1 ps at SS, hold +2.3 ps at FF), routing, drc, rtl, lvs, grid, macros, power, placement,
 gatesim and the other function and logic checks, and its scan shift simulation, four-state simulation
 and final figures pass.
 
@@ -78,8 +78,6 @@ Open, with the reason in `signoff/pending` and the run records:
 - VDD drops 2.93% against 2% at the top's virus power (150 mW), in one spot at the row ends beside bank
   4's SRAM, where the clock register chain and seven of its tap feed buffers sit. Only 37 of 3,193,127
   nodes are over 2%, and VSS drops 1.48%.
-- The top's drc check covers the die in windows at a few a minute, and its run did not end within the
-  session. Its result on the current layout is not known.
 - Flat timing fails: setup -57.3 ps at SS (the profile writes from `cfg_profile` into the tiles), hold
   -4.8 ps at FF (the top's `dsp_data` registers into tile 3's dispatch port), and skew 149.5 ps at SS,
   with every flop 408.0 to 557.5 ps from the clock pin (insertion within its 600 ps).
