@@ -134,8 +134,13 @@ The virus run draws 150 mW. VDD drops 2.93% against 2%, but only 37 of its 3,193
 223.8 um, inside the SRAM's soft keepout that ends at 239.35 um). The register chain that feeds the clock
 taps sits there: ``clk_trunk_register_2`` and the heads of seven tap feeds (``clk_feed_r21_head`` and
 others, BUFx12f), which toggle every cycle. The rest of the die lies under 2%, and VSS drops 1.48%. The
-drop maps of the run (``make drop-map-mae_array``) name the same spot first. Why the rails there are fed
-so weakly was not read, and no fix was made.
+drop maps of the run (``make drop-map-mae_array``) name the same spot first. A read of the final
+database's supply shapes there shows why. The rows of bank 4's logic column start at x 236.36 um, east
+of the SRAM's halo, and their M1 and M2 rails meet the core grid only where an M7 strap crosses them,
+every 7.2 um. The first VSS strap is at x 237.8 um, but the first VDD strap is at x 241.4 um, so the
+BUFx12f heads at x 236.5 to 237.2 um draw their current through 5 um of 18 nm rail. No fix was made. A
+VDD strap at the west edge of each column, or the register chain placed under a VDD strap, would
+shorten that path, and either needs a new placement or grid and a new route.
 
 .. image:: mae_array_drop_vdd.png
    :width: 420
